@@ -143,6 +143,7 @@ module helvellyn_isu
     .clk          (clk),
     .reset        (core_reset),
     .flush        (flush),
+    .scan_en      (scan_en),
     .disp_valid   (disp_valid),
     .disp_uop     (disp_uop),
     .cred_return  (cred_return),
