@@ -1,0 +1,156 @@
+===============================
+Helvellyn-ISU design review
+===============================
+
+The architecture was reviewed before any design work by reviewers who had only
+the requirements and the plan, and who worked concrete cases through it. DR-1
+to DR-10 come from the review of the plan and DR-11 to DR-13 from a second
+review of the plan. Every finding below was fixed in the plan before RTL, and
+none eases a requirement. The table gives each failing case, its severity, the
+fix and the bench run (``+test=NAME``) or flow run that shows it. Results are
+entered as the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - Result
+   * - DR-1
+     - A group holds a consumer for its producer's lane. Two writes to one
+       lane hold the whole group, and the same choice recurs every cycle. With
+       only lane 0 enabled no group of two or more is ever placed.
+     - High
+     - Place in program order up to the first micro-op that cannot be
+       placed, return credits for those, retry the rest next cycle.
+     - ``+test=group_chains``, ``+test=single_lane``
+     - to be run
+   * - DR-2
+     - A consumer reaches W, or is refilled, in the cycle its producer's tag
+       is broadcast, misses the only broadcast and waits for ever.
+     - High
+     - Scoreboard written at the broadcast edge. W arrivals and refills
+       compare with local tags and read the scoreboard through that edge's
+       writes. W has its own read.
+     - ``+test=back_to_back``, assertion on same-cluster issue one cycle
+       after the producer
+     - to be run
+   * - DR-3
+     - Two producers of one cluster feed one consumer lane in the other
+       cluster in one cycle. One forwarded operand per lane arrives a cycle
+       late, and a queue without back-pressure can overflow.
+     - High
+     - Eight fixed-latency forwarding slots, one per source lane, each with a
+       mask of four consumer lanes. No arbitration.
+     - ``+test=multi_producer_forward``
+     - to be run
+   * - DR-4
+     - An entry is appended to the tag-SRAM word that a refill reads at the
+       same edge. The old word is issued twice and the new one is lost or
+       late.
+     - High
+     - Write-through from the write port into the refill. An entry being
+       written counts towards the refill.
+     - ``+test=append_refill``
+     - to be run
+   * - DR-5
+     - A chain with one link per group. The next group reads the producer
+       table before the previous group's placements are written, so every
+       link takes a new strand and two strands a lane run out.
+     - Medium
+     - S1 compares its sources with the destinations and placements of the
+       group in S2.
+     - ``+test=interleaved_chains`` (strands per chain counted)
+     - to be run
+   * - DR-6
+     - A squashed load returns after a flush under a tag that rename has
+       already given to a new producer. Its consumer wakes early and takes
+       the wrong value.
+     - High
+     - In-flight and squashed tag vectors. Late results and wake-ups of
+       squashed tags are dropped, and a micro-op whose destination is still
+       squashed waits in steering.
+     - ``+test=flush_late_results``
+     - to be run
+   * - DR-7
+     - Rename restores its credits and sends in the cycle after a flush
+       while the buffer is still being cleared, or credits of squashed
+       micro-ops return after it. The buffer overruns.
+     - High
+     - One flush cycle f at the port. Dispatch up to f discarded, from f+1
+       kept, no credit returned in f+1. The flush goes straight to the input
+       register, buffer and credit register.
+     - ``+test=flush_credits``
+     - to be run
+   * - DR-8
+     - A chain of four in one group makes the placement loop about 40 gate
+       levels, about twice the cycle.
+     - High
+     - Candidates and dependence matrix computed in S1, fixed-depth conflict
+       matrix in S2 (16 to 18 levels), registered hold with a holding
+       register.
+     - Placed timing at the slow corner on the steering paths, synthesis and
+       placement run
+     - to be run
+   * - DR-9
+     - A result arrives 680 ps into its cycle and its consumer needs the
+       operand in the next cycle. Two registers between ``res_*`` and
+       ``fwd_*`` miss it.
+     - High
+     - Exactly one register, in the queue above the keep-out, with the mask
+       read before it.
+     - ``+test=cross_cluster``, placed timing of ``res_*`` to the queue and
+       the queue to ``fwd_*``
+     - to be run
+   * - DR-10
+     - The AXI4-Lite, flush and scan logic and the keep-out leave cluster 0
+       about 75 um wide. Its lane area fills to about 80%, its south pins
+       crowd, and the late change has no room.
+     - Medium
+     - AXI4-Lite, flush and scan logic in the north-west corner. Only heads,
+       comparators, arbiters and issue registers beside the SRAMs. A 60%
+       density ceiling per region. South pins on two vertical layers.
+     - Floorplan script's region densities and pin spacing, placed
+       congestion map
+     - to be run
+   * - DR-11
+     - A multiply on a lane wakes its consumers four cycles before its
+       result, and an add is selected on the same lane in the next cycle.
+       Both results are due on that lane's ``res_*`` in the same cycle.
+     - High
+     - Result-port reservation. A lane selects no single-cycle micro-op in
+       the cycle in which its registered wake-up is broadcast.
+     - ``+test=result_port``, assertion that no single-cycle micro-op is
+       issued three cycles after a wake-up on its lane
+     - to be run
+   * - DR-12
+     - ``clk`` and ``axi_clk`` arrive at separate ports. A difference in their
+       arrival outside the block is not seen by the block's timing and breaks
+       the ``LANE_EN`` and ``STATUS`` crossings.
+     - High
+     - A maximum arrival difference of 20 ps between the two clock ports,
+       added to setup and hold uncertainty between ``clk`` and ``axi_clk`` in
+       both directions, and made a chip integration requirement.
+     - Functional constraints, sign-off timing run
+     - to be run
+   * - DR-13
+     - The two resets are released through different synchronizers, a cycle
+       or more apart. Credits returned just after the unit's reset are lost
+       while rename is still in reset.
+     - High
+     - Start-up credits begin ``CREDIT_DELAY`` = 16 cycles after the internal
+       reset releases. Rename must be out of reset by then, as an
+       integration requirement.
+     - ``+test=reset_credits``
+     - to be run
+
+Two further points were noted without being ranked as faults. At
+``STRANDS`` = 2 a strand is reused about four cycles after it is chosen, and the
+sustained workload run (``+test=throughput``) must show that dispatch still
+holds four micro-ops a cycle. ``wake_*`` into its register has little margin
+and must stay LVT with the register at the pin, which the sign-off timing run
+shows.

@@ -1,0 +1,182 @@
+=================================
+Helvellyn-ISU integration notes
+=================================
+
+Helvellyn-ISU is handed to the core as one hard block, placed flat, with its
+pins on three edges and a keep-out for the power-management sensor. These notes
+list what the core must provide around the block and what it receives. Port
+behaviour is given in the Helvellyn-ISU interface, and sizes and budgets in the
+Helvellyn-ISU specification.
+
+
+1. Clocks
+=========
+
+``clk`` and ``axi_clk`` come from the core's clock controller. ``axi_clk`` is
+``clk`` divided by two from the same source, with rising edges aligned, and the
+block times every path between them as a single-cycle path at the core period.
+
+The two clocks reach the block on separate ports, ``clk`` at the centre of the
+north edge and ``axi_clk`` on the west edge. The difference between their
+arrival times at these ports must stay within 20 ps at every corner. The block's
+constraints add these 20 ps to the setup and hold uncertainty between the two
+clocks in both directions, so a larger difference breaks the ``LANE_EN`` and
+``STATUS`` crossings without the block's timing showing it.
+
+In scan shift both clock ports carry the tester clock at 10 ns from one source,
+and ``scan_en`` is 1.
+
+
+2. Resets and credit start
+==========================
+
+``rst_n`` and ``axi_rst_n`` may be driven asynchronously. Each must be held low
+for at least four cycles of its clock, with the clock running. The block
+synchronizes each in its own domain.
+
+Rename holds no credit while it is in reset. The block returns its 24 credits
+after its own core reset ends, four a cycle for six cycles, starting 16 cycles
+after its internal reset releases (rule R4 of the interface). The chip must
+meet these conditions.
+
+- Rename is out of reset by the cycle in which the first start-up credit is
+  returned, although its reset is released through its own synchronizer.
+- The execution units are reset with the core domain, so that no result or
+  wake-up of a micro-op issued before the reset arrives after it.
+- Rename sends no flush before it has received all 24 start-up credits.
+- The AXI4-Lite master is reset with ``axi_rst_n`` and drives no request while
+  it is low.
+
+An AXI4-Lite reset alone returns ``LANE_EN`` to all lanes enabled, and the core
+goes on running.
+
+
+3. Credit link
+==============
+
+Rename starts from 0 credits at reset and from 24 after every flush. It must use
+a returned credit within four cycles when it has micro-ops to send (rule D5),
+because the 24 credits cover a round trip of six cycles at four micro-ops a
+cycle. A longer round trip lowers dispatch below four a cycle but loses
+nothing.
+
+
+4. Execution units
+==================
+
+Each lane's execution unit must meet the execution units' contract, rules E1
+to E10 of the interface. For its designers it comes to the following.
+
+- A single-cycle micro-op returns its result on ``res_*`` one cycle after issue.
+- A multi-cycle micro-op returns its result four or more cycles after issue,
+  and the unit drives ``wake_*`` with its tag exactly four cycles before the
+  result. One wake-up per lane per cycle, and never two multi-cycle results on
+  one lane in one cycle.
+- The block leaves the result cycle of a multi-cycle micro-op free of
+  single-cycle results on that lane, for every wake-up it receives.
+- The units' own bypass within a cluster serves consumers issued in the result
+  cycle and the cycle after. A consumer in the other cluster issued one cycle
+  after the result takes its operand from ``fwd_*`` in that cycle, from the slot
+  of the producer's lane with its own lane's bit set in ``fwd_mask``. Later
+  consumers read the register file, which must hold the result of cycle r for a
+  micro-op issued in cycle r+2.
+- Every issued micro-op with a destination returns exactly one result, also
+  after a flush.
+
+
+5. Flush window
+===============
+
+The ROB drives ``flush`` high for one cycle f. Rename treats everything it sent
+up to cycle f as discarded, counts 24 credits from cycle f+1 and may send in
+f+1. The execution units see micro-ops of the flushed window on ``iss_*`` in
+cycles f+1 and f+2, and must return their results as usual. Those late results
+may be written to the register file. The block places no new producer of a
+squashed tag until that tag's late result has arrived, so the new value is
+written after the old one. A long-latency micro-op in flight at the flush can
+therefore hold dispatch back until its result is in.
+
+
+6. Pin order
+============
+
+The pins are placed by edge and, on the south edge, in one slice per lane. The
+table gives the order along each edge. Positions within a slice are chosen by
+the pin placer and are read from the block's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Span
+     - Pins, in order
+   * - North
+     - centre
+     - ``clk``, on M5.
+   * - North
+     - middle half of the edge
+     - ``disp_valid``, ``disp_uop``, ``cred_return``.
+   * - West
+     - north 45% of the edge
+     - ``s_axi_*``, ``flush``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``axi_clk``, ``rst_n``, ``axi_rst_n``.
+   * - South
+     - four equal slices west of the keep-out, west to east
+     - Lanes 0, 1, 2, 3. Each slice holds ``iss_valid``, ``iss_uop``,
+       ``res_valid``, ``res_tag``, ``res_data``, ``wake_valid`` and ``wake_tag``
+       of its lane, and forwarding slot 4, 5, 6 or 7.
+   * - South
+     - four equal slices east of the keep-out, west to east
+     - Lanes 4, 5, 6, 7, with forwarding slots 0, 1, 2 and 3.
+
+Forwarding slot s carries lane s's results into the other cluster, so it
+leaves under the lanes that consume it, slot s under lane s+4 for slots 0 to 3
+and under lane s-4 for slots 4 to 7. Vertical pins are on M3 and M5 and
+horizontal pins on M4, at least two tracks apart. The block's timing assumes a
+driver of the strength of ``BUFx2_ASAP7_75t_R`` on every input and a load of
+5 fF on every output.
+
+
+7. Keep-out and power
+=====================
+
+The block leaves a square keep-out of about 6% of its outline between its two
+clusters, with its south side about 5 um above the south edge, for the
+power-management team's droop and thermal sensor. It holds no cells and no M1
+to M4 shapes. The block's M5 to M9 power straps pass over it.
+
+Supply pins are on M9. The block holds its static IR drop to 3% per rail,
+measured from its own M9 pins with 1.2 mW per SRAM as an estimate. The drop of
+the core's grid down to those pins adds to it and must be budgeted by the core.
+
+
+8. Views handed over
+====================
+
+The repository's Makefile builds the views below from a clean checkout. The
+late change keeps the outline, pins and macros, so its abstract is the same as
+the frozen block's, and its netlist, parasitics, timing model and layout are
+handed over again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - Layout, merged with the cell and SRAM layouts.
+   * - LEF
+     - Abstract with the outline, pins, keep-out and routing obstructions.
+   * - Liberty
+     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
+       corner (FF).
+   * - Netlist
+     - Routed gate-level netlist with the scan chains.
+   * - SPEF
+     - Parasitics of the routed block.
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes.
+   * - Pin order
+     - The pin list of the abstract, by edge and position.

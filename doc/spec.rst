@@ -1,0 +1,750 @@
+=============================
+Helvellyn-ISU specification
+=============================
+
+Helvellyn-ISU is the clustered in-order issue unit of the server core, one in
+each of the chip's 96 cores. Rename sends it up to four decoded micro-ops a
+cycle over a credit link. Steering places each micro-op in an in-order strand,
+behind its producer where it can, so that dependent micro-ops form chains and
+independent chains run side by side. Eight lanes, in two clusters of four,
+each issue the oldest ready strand head every cycle to their own execution
+unit, so up to eight micro-ops leave per cycle. Results that a consumer in the
+other cluster needs are forwarded across through inter-cluster queues. Firmware
+sets the lanes in use through an AXI4-Lite register, which lets the core be
+scaled down. The steering scheme follows "WiDGET: Wisconsin Decoupled Grid
+Execution Tiles" (ISCA 2010 talk), sections "Steering Heuristic", "Instruction
+Steering Mechanism", "Steering Example" and "Instruction Buffers".
+
+The block is built in ASAP7 for 0.8 GHz at the slow corner, with about 50,000
+cells and 16 SRAM macros, placed flat as one level. Port behaviour, cycle by
+cycle, is given in the Helvellyn-ISU interface document, which this
+specification does not repeat.
+
+
+1. Operation
+============
+
+A group of up to four micro-ops arrives on ``disp_*`` and is written into the
+dispatch input register. When the dispatch buffer is empty, steering reads the
+group straight from that register in the next cycle. Otherwise the group joins
+the buffer, which holds the micro-ops for which rename has used credits.
+
+Steering works in two stages. The first looks up the last producer of every
+source in the last-producer table, builds the dependence matrix within the
+group and, for each micro-op, the ordered list of lanes that it could take for
+each possible producer lane. The second chooses strands. A micro-op goes behind
+its producer when the producer is the last entry of its strand and has no
+consumer behind it yet. Otherwise it takes an empty strand, in the producer's
+cluster when it has a producer in flight. Micro-ops without a producer in
+flight are spread over the lanes round robin, and within a lane the
+lowest-numbered empty strand is taken. Each lane takes one micro-op per cycle.
+The group is placed up to the first micro-op that cannot be placed, and the
+rest are retried in the next cycle.
+
+A placed micro-op crosses to its lane in one registered cycle (W) and is
+written into its strand. Each strand keeps its first entry (the head) and the
+entry behind it in flip-flops and all its entries in two SRAMs, one for the tag
+half of the micro-op and one for the payload half. In every cycle each lane
+selects, among its heads whose sources are ready, the one with the oldest ROB
+index. The selected entry's payload is read from the payload SRAM in the next
+cycle and the micro-op is on ``iss_*`` one cycle later.
+
+A single-cycle micro-op's destination tag is broadcast in its cluster in the
+cycle it is selected. Every head, every entry behind a head, every micro-op
+arriving at W and every refill compares its sources with these tags in the same
+cycle, so a dependent micro-op in the same cluster is selected in the next
+cycle and issued one cycle after its producer. The tags are also written into
+the cluster's ready scoreboard and, one cycle later, into the other cluster's
+scoreboard, so a dependent there is issued two cycles after its producer.
+Multi-cycle micro-ops wake their consumers through ``wake_*``, four cycles
+ahead of their result.
+
+Heads learn of tags from the other cluster through the scoreboard. Each lane
+has one scoreboard read for the micro-op at W and one lookup per cycle, which
+goes to a refill when one is due and otherwise to the oldest head of the lane
+that has a source not yet known to be ready. Both reads see the scoreboard
+writes of the same edge. The scoreboard bit of a tag is cleared when a new
+producer of that tag is written into its lane, and set by the tag's broadcast.
+
+Each result on ``res_*`` reads the consumer mask of its tag, which steering
+wrote when it placed consumers in the other cluster, and is registered once in
+the inter-cluster queue. It leaves on the forwarding slot of its lane in the
+next cycle, in time for a consumer issued in that cycle.
+
+
+2. Units
+========
+
+The unit is built from the modules below, one per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Module
+     - Count
+     - Function
+   * - ``helvellyn_isu``
+     - 1
+     - Top level, wiring only.
+   * - ``isu_dispatch``
+     - 1
+     - Dispatch input register, 24-entry dispatch buffer, credit register and
+       start-up credit counter.
+   * - ``isu_steer``
+     - 1
+     - Last-producer table (160 entries of lane, strand, valid and "has a
+       consumer"), strand occupancy counts, S1 and S2 stages with the
+       holding register, the lane write registers (W) and the core's copy of
+       the lane-enable mask.
+   * - ``isu_cluster``
+     - 2
+     - Ready scoreboard (160 bits), tag broadcast, lane lookups and the
+       registered tag bus to the other cluster.
+   * - ``isu_lane``
+     - 8
+     - ``STRANDS`` strands of 16 entries, head and next flip-flops, the two
+       SRAMs, age select, refill and the issue register.
+   * - ``isu_xq``
+     - 2
+     - Inter-cluster queue of one direction. Consumer-mask table (160 entries
+       of four bits) and one register per source lane.
+   * - ``isu_inflight``
+     - 1
+     - Tags in flight and squashed tags in flight (160 bits each).
+   * - ``isu_flush``
+     - 1
+     - Flush register at the west edge, one registered stage per cluster.
+   * - ``isu_axil``
+     - 1
+     - AXI4-Lite slave with ``LANE_EN``, ``STATUS`` and ``ID``.
+   * - ``isu_sram_64x64``
+     - 16
+     - Wrapper of the 64 x 64 register-file macro.
+   * - ``isu_clock_gate``
+     - many
+     - Wrapper of the integrated clock gate, test enable on ``scan_en``.
+   * - ``isu_reset_sync``
+     - 2
+     - Reset synchronizer of each domain, built on the two-flop
+       synchronizer ``isu_sync``.
+
+
+3. Pipeline
+===========
+
+A ready micro-op that meets no contention passes seven stages, from ``disp_*``
+in cycle 0 to ``iss_*`` in cycle 6. The stages and their places in the floorplan
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 58 26
+
+   * - Cycle
+     - Stage
+     - Work
+     - Where
+   * - 0
+     - D
+     - Dispatch input register, buffer write, credit register.
+     - North edge
+   * - 1
+     - S1
+     - Last-producer lookup for eight sources, dependence matrix within the
+       group, candidate lanes, compare with the group in S2.
+     - North centre
+   * - 2
+     - S2
+     - Strand choice by a fixed-depth conflict matrix, hold into the holding
+       register, table and count update, mask write enable.
+     - North centre
+   * - 3
+     - W
+     - One cycle of wire to the lane. Scoreboard read and tag compare for the
+       arriving micro-op. Written into head, next or SRAM at the end.
+     - North side of each lane
+   * - 4
+     - X
+     - Wake-up and select. Compare with the cluster's local tags, select the
+       oldest ready head, broadcast its tag, lookup. One cycle with no stage inside.
+     - Lane heads
+   * - 5
+     - R
+     - Payload SRAM read of the selected entry. Tag SRAM read of the refill.
+     - Lane SRAMs
+   * - 6
+     - I
+     - Issue register drives ``iss_*``.
+     - South edge, under the lane
+
+The dependence timing follows from these stages. The table gives, for a
+producer selected in cycle t, the earliest cycle in which a consumer is
+selected, and where it gets its operand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Producer and consumer
+     - Consumer selected
+     - Operand
+   * - Single-cycle, same cluster
+     - t+1
+     - Execution units' bypass (issued in the result cycle)
+   * - Single-cycle, other cluster
+     - t+2
+     - ``fwd_*`` (issued one cycle after the result)
+   * - Multi-cycle, same cluster, wake-up in w
+     - w+2
+     - Execution units' bypass
+   * - Multi-cycle, other cluster, wake-up in w
+     - w+3
+     - ``fwd_*``
+
+The wake-up lead of four cycles is the distance from ``wake_*`` to the result
+that makes a same-cluster consumer issue in the result cycle. A wake-up in
+cycle w is registered at the pin and broadcast in w+1, the consumer is selected
+in w+2, read in w+3 and issued in w+4, the cycle of the result.
+
+A lane that broadcasts a registered wake-up selects no single-cycle micro-op in
+that cycle, because that micro-op's result would come in the same cycle as the
+multi-cycle result. The wake tag takes the lane's one local tag slot in that
+cycle, so each lane contributes at most one local tag per cycle.
+
+
+4. Memories
+===========
+
+Each lane has two SRAMs, both the ASAP7 64 x 64 register file with one read and
+one write port, behind the wrapper ``isu_sram_64x64`` with both ports on
+``clk``. The table gives their use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Item
+     - Value
+     - Note
+   * - Macros
+     - 16
+     - Two per lane, unchanged for every value of ``STRANDS``.
+   * - Tag SRAM
+     - bits 63:0 of each entry
+     - Read for the refill of the entry behind a head.
+   * - Payload SRAM
+     - bits 127:64 of each entry
+     - Read in R for the selected entry.
+   * - Word address
+     - strand x 16 + entry
+     - Entry is the place in the strand's circular order, 0 to 15.
+   * - Words used
+     - ``STRANDS`` x 16
+     - 64 at ``STRANDS`` = 4, 32 at ``STRANDS`` = 2.
+   * - Read
+     - address at edge n, data in cycle n
+     - A read of the word written at the same edge returns the old word.
+   * - Write-through
+     - refill from the write port
+     - A refill reading the word being written takes the write data.
+   * - Macro size
+     - 8.36 x 28.0 um
+     - Pins on M4, on one long side.
+
+Every entry of a strand has its word in both SRAMs. The head and the entry
+behind it are also held in flip-flops (tag half and two ready bits), so the
+compare and select never wait for an SRAM read. An entry being written counts
+as present when the lane decides whether a refill is due, so an entry appended
+just as its strand drains follows without a gap.
+
+``STRANDS``, the number of strands per lane, is the parameter that moves area
+most. It is accepted from 2 to 4 with the macro count unchanged, and it is set
+at first synthesis to the value that comes nearest to 50,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Size
+     - Value
+   * - ``STRANDS``
+     - set at first synthesis
+   * - Cells at that value
+     - set at first synthesis
+   * - Strands in the unit
+     - 8 x ``STRANDS``
+   * - Head and next flip-flops per lane
+     - ``STRANDS`` x 2 x 66
+
+
+5. Derived sizes
+================
+
+The dispatch buffer covers the credit round trip at four micro-ops a cycle. A
+micro-op sent in cycle t leaves the buffer in t+1 without a stall, and its
+credit is returned in t+2. Rename can use it in t+3 at the earliest and uses it
+by t+6 when it has work. A credit is therefore away from rename for at most six
+cycles, and 6 x 4 = 24 credits keep dispatch at four a cycle. The buffer has 24
+entries, one per credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step of the credit loop
+     - Cycle
+   * - Micro-op on ``disp_*``
+     - t
+   * - Leaves the buffer for steering
+     - t+1
+   * - Credit on ``cred_return``
+     - t+2
+   * - Credit used by rename, earliest and latest
+     - t+3 to t+6
+   * - Credits needed at four a cycle
+     - 6 x 4 = 24
+
+The other sizes are fixed by the function: 160 tags of 8 bits, a 160-bit
+scoreboard per cluster, 160-entry last-producer and mask tables, eight
+forwarding slots of one result each, and a 16-entry strand as in the
+reference's "Instruction Buffers" section. At ``STRANDS`` = 2 a strand is
+reused about four cycles after it is chosen, which the sustained workload run
+must show still holds four dispatches a cycle.
+
+
+6. Clocking
+===========
+
+Both clocks come from the core's clock controller, which divides ``axi_clk``
+from the same source by two with rising edges aligned. They are created on
+their own ports and timed together as related clocks, and every path between
+them is a single-cycle path at the core period. The table lists the clocks in
+each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Note
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Core clock, port at the north edge centre.
+   * - ``axi_clk``
+     - 2.5 ns
+     - 10 ns
+     - ``clk`` divided by two, rising edges aligned. Port on the west edge.
+
+Setup uncertainty is 40 ps and hold uncertainty 8 ps on every clock. The two
+clock ports are driven from separate points of the chip's tree, so their
+arrival can differ outside the block, where sign-off of the block does not see
+it. The chip keeps that difference within 20 ps, and the constraints add 20 ps
+to the setup and hold uncertainty of every path between ``clk`` and ``axi_clk``,
+in both directions. Crossings between the clocks are therefore timed at 60 ps
+setup and 28 ps hold uncertainty.
+
+Each clock has its own tree. The two trees are balanced so that their skew at
+the crossing registers is within the reach of hold repair. The SRAM clock pins
+hang on the register tree of their lane, not on a separate macro tree.
+
+Clock gating is written in the RTL through ``isu_clock_gate`` for each strand's
+register group, each lane, each row group of the tables and each entry group
+of the dispatch buffer, and synthesis infers more. A lane's gate closes once
+the lane is disabled and drained. ``scan_en`` drives the test enable of every
+gate, so every gate is open in scan shift.
+
+
+7. Resets
+=========
+
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the port. Each
+goes through ``isu_reset_sync`` (two flip-flops) in its own clock domain and
+becomes an active-high synchronous reset inside. No flip-flop has an
+asynchronous reset, so each has a scan equivalent, and the clocks run during
+reset. Every control bit has a reset. Data registers that need none (SRAM
+contents, payload registers, queue data) have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - Core reset alone
+     - Strands, buffer, tables, queues, scoreboards (all ready), tags in
+       flight and credits are cleared. ``iss_valid``, ``fwd_mask`` and
+       ``cred_return`` are 0 and ``disp_valid`` is ignored. The AXI4-Lite slave
+       keeps working and ``STATUS.CORE_RESET`` reads 1. After release the unit
+       returns its 24 credits, starting ``CREDIT_DELAY`` = 16 cycles later.
+   * - AXI4-Lite reset alone
+     - No AXI4-Lite handshake completes, and every ready and valid output of
+       the slave is 0. ``LANE_EN`` returns to 8'hFF, which the core takes as an
+       ordinary lane-enable change. Dispatch and issue go on.
+
+The start-up credits wait 16 cycles because the two resets, and rename's own,
+are released through different synchronizers. A credit returned while rename
+is still in reset would be lost. Rename must be out of reset by the time the
+first credit arrives.
+
+
+8. Modes and scan
+=================
+
+The block has two modes, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Mode
+     - ``scan_en``
+     - Clocks and timing
+   * - ``func``
+     - 0
+     - ``clk`` 1.25 ns, ``axi_clk`` 2.5 ns. Capture of scan tests runs at speed
+       in this mode.
+   * - ``shift``
+     - 1
+     - Both clock ports carry the tester clock at 10 ns from one source. Port
+       budgets of 5 ns in and out.
+
+Every flip-flop is a scan flip-flop. They are stitched into 16 chains, each
+within 10% of the others' length, by location after global placement. A chain
+that passes from one clock to the other has a lockup latch at the crossing. No
+chain ends on the first stage of a synchronizer. ``scan_en`` has its own buffer
+tree. ``scan_out`` is tied to 0 in the RTL and driven by the chains once they
+are stitched.
+
+
+9. Floorplan
+============
+
+The outline is a rectangle twice as wide as it is tall, sized for 50%
+starting utilization (cells and macros over the core area). The first estimate
+rests on about 50,000 cells at an average of 0.15 um\ :sup:`2` and 16 macros of
+234 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Value
+   * - Cell area, first estimate
+     - 50,000 x 0.15 = 7,500 um\ :sup:`2`
+   * - Macro area
+     - 16 x 8.36 x 28.0 = 3,745 um\ :sup:`2`
+   * - Core area at 50%
+     - 2 x 11,245 = 22,490 um\ :sup:`2`
+   * - Outline, width = 2 x height
+     - about 210 x 105 um (first estimate)
+   * - Outline at RTL freeze
+     - from the first placement run
+   * - Sensor keep-out, 6% of the outline
+     - about 36 x 36 um
+   * - Keep-out position
+     - between the clusters, south side about 5 um above the south edge
+   * - Region density ceiling
+     - about 60%
+
+The outline is fixed at RTL freeze, from the cell area of the first
+placement run, and does not change for the late change.
+
+The block is laid out along its data flow, from rename at the north edge to the
+execution units at the south edge.
+
+::
+
+                    north: disp_*, cred_return, clk
+   +------------------------------------------------------------------+
+   | AXI  | dispatch buffer |  steering: table, counts, S1, S2          |
+   | flush|------------------------------------------------------------|
+   | scan |  W registers, lanes 0-3   |   W registers, lanes 4-7       |
+   |------|  scoreboard 0             |   scoreboard 1                 |
+   | L0   L1   L2   L3  | queues, masks, in-flight | L4   L5   L6   L7   |
+   | SRAM columns,      | tag buses                | SRAM columns,      |
+   | heads, arbiters    +--------------+           | heads, arbiters    |
+   |                    |   keep-out   |           |                    |
+   | issue registers    |              |           | issue registers    |
+   +------------------------------------------------------------------+
+     south: iss, res, wake per lane, lanes 0-3 west and 4-7 east,
+            fwd slots 4-7 under cluster 0 and slots 0-3 under cluster 1
+
+The regions are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Content and reason
+   * - North-west corner
+     - AXI4-Lite slave, flush register and scan logic. Their pins stay on the
+       west edge, and both clusters get the same width below.
+   * - North strip
+     - Dispatch buffer and steering, next to the ``disp_*`` pins.
+   * - North side of each lane
+     - The lane's W registers, where steering's wires arrive.
+   * - Lane areas
+     - Each lane's two SRAMs in one column, the payload SRAM to the south
+       towards the issue register and the tag SRAM above it. Within a
+       cluster the columns of the first lane pair stand at the cluster's west
+       side and those of the second pair at its east side, pins facing
+       inwards, so that the cluster's heads lie close together between them
+       for the broadcast. The two columns of a pair are separated by a
+       channel without cells for the outer column's pins. Only heads,
+       comparators, arbiters and issue registers stand beside the SRAMs.
+   * - Centre, above the keep-out
+     - Inter-cluster queues with their mask tables, the tag-bus registers and
+       the in-flight vectors, between the two clusters.
+   * - South edge
+     - Issue registers and the ``wake_*`` registers, under their lanes.
+   * - Late-change strips
+     - Two strips of about 3 um beside the inner column of each lane pair,
+       held to 30% placement density, for the pass counters of the late
+       change (about 25 flip-flops and 150 gates a lane).
+
+The keep-out holds no cells and no M1 to M4 shapes. The M5 to M9 grid passes
+over it, and the cross-cluster tag buses run around its north side. The
+floorplan script checks each region's density against the 60% ceiling and
+keeps a halo around each macro for the hold buffers on its inputs.
+
+The pins are placed by edge as below. The order along each edge is given in the
+Helvellyn-ISU integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - North
+     - ``disp_valid``, ``disp_uop``, ``cred_return``, ``clk`` at the centre
+     - 520
+     - M3, M5
+   * - South
+     - ``iss_*``, ``res_*``, ``wake_*`` under their lanes, ``fwd_*`` slots under
+       the consumer cluster
+     - 2,296
+     - M3, M5
+   * - West
+     - ``s_axi_*``, ``flush``, ``scan_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
+       in the north part of the edge
+     - 143
+     - M4
+
+The south edge carries 1,148 pins under each cluster. Over a cluster about 87 um
+wide, M3 (36 nm pitch) and M5 (48 nm pitch) give about 4,200 tracks. With pins
+at least two tracks apart there are about 2,100 places, so the pins fit under
+their own lanes.
+
+The power grid has M1 and M2 rails, straps on M5 and M6 every 5.4 um, on M7
+every 10.8 um, and on M8 and M9 every 21.6 um, with the block's supply pins on
+M9. Signals are routed on M1 to M7 only. The
+static IR drop is held to 3% per rail, taking 1.2 mW per SRAM as an estimate.
+
+
+10. Timing budgets
+==================
+
+Port budgets count from the mean clock arrival at the registers. For an input,
+the time left inside is the period less the external delay, the 40 ps setup
+uncertainty and the setup time of the capturing register (taken as 20 ps), with
+the 5% derate on the path. For an output it is the period less the external
+delay and the uncertainty, with the derate on clock-to-output and wire. The
+estimates are from the architecture and are replaced by the first placed
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 14 50
+
+   * - Port path
+     - Delay
+     - Left
+     - Left after derate
+     - Path and estimate
+   * - ``disp_*`` in
+     - 560
+     - 630
+     - 600
+     - Pin to the dispatch input register at the north edge. Short.
+   * - ``res_*`` in
+     - 680
+     - 510
+     - 486
+     - Pin to the queue register above the keep-out, through the mask read
+       by tag and the squashed check. About 490 estimated, so this path has
+       no margin (risk 3).
+   * - ``wake_*`` in
+     - 680
+     - 510
+     - 486
+     - Pin to its register at the pin, through the squashed check by tag.
+       About 300 estimated.
+   * - ``flush`` in
+     - 625
+     - 565
+     - 538
+     - West pin to the flush register, the dispatch input register, the
+       buffer and the credit register. About 250 estimated.
+   * - ``s_axi_*`` in
+     - 1250
+     - 1190
+     - 1133
+     - On the 2.5 ns ``axi_clk``. Ample.
+   * - ``iss_*`` out
+     - 500
+     - 710
+     - 676
+     - Issue register at the south edge to its pin. Short.
+   * - ``fwd_*`` out
+     - 560
+     - 650
+     - 619
+     - Queue register above the keep-out to the pins under the other
+       cluster, up to about 150 um of wire. About 200 estimated.
+   * - ``cred_return`` out
+     - 560
+     - 650
+     - 619
+     - Credit register at the north edge. Short.
+   * - ``s_axi_*`` out
+     - 1250
+     - 1210
+     - 1152
+     - On ``axi_clk``. Ample.
+
+All figures are in ps. The ports in ``shift`` have 5 ns budgets against the
+10 ns tester clock and are not critical.
+
+The paths inside the block that set the clock are listed below. Each has the
+1.25 ns period less 40 ps uncertainty, about 50 ps clock-to-output and 20 ps
+setup, which leaves 1,140 ps, or about 1,085 ps of logic and wire after the
+derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Path
+     - Content
+     - Estimate
+   * - Wake-up and select loop
+     - Ready bits of a cluster's heads, age select in each lane, tag mux,
+       broadcast across four lane columns, compare in every head, next,
+       W arrival and refill, ready bits back into the head flip-flops.
+     - 850 ps
+   * - Select and lookup
+     - The same loop with the lane's lookup grant after the select, the
+       scoreboard read and the read-through of that edge's writes.
+     - 1,060 ps
+   * - Cross-cluster tag bus
+     - Tag-bus register at the source to the other cluster's scoreboard
+       write and read-through, about 150 um of wire around the keep-out.
+     - about 550 ps
+   * - Steering S2
+     - Conflict matrix over four micro-ops with precomputed candidates,
+       16 to 18 gate levels.
+     - about 800 ps
+   * - ``LANE_EN`` to the core's copy
+     - ``axi_clk`` to ``clk``, one core period, 60 ps setup uncertainty.
+     - short
+   * - ``STATUS`` inputs
+     - ``clk`` to ``axi_clk``, one core period, 60 ps setup uncertainty.
+     - short
+
+The cross-cluster path has one cycle of wire for each of its two buses. The
+tag bus is registered at the source, crosses in one cycle and is written into
+the other scoreboard, so a dependent is selected two cycles after its producer.
+The operand bus has exactly one register between ``res_*`` and ``fwd_*``. A
+result arriving 680 ps into cycle r is registered at the end of r and leaves
+on ``fwd_*`` in r+1, the cycle in which a consumer selected two cycles after
+its producer is issued.
+
+Hold between the two clock trees and into the SRAMs needs about 50 ps at every
+corner. A halo around each macro keeps room for the hold buffers.
+
+
+11. Special cases
+=================
+
+**Flush.** A flush in cycle f goes straight from the port to the dispatch input
+register, the buffer and the credit register, which are cleared at the end of
+f. Steering is cleared at the end of f+1, and both clusters and queues at the
+end of f+2. Every tag in flight at that edge becomes squashed. Late results and
+wake-ups of squashed tags are dropped, and steering holds a micro-op whose
+destination is still squashed in flight, because its consumers would otherwise
+take the old result. The scoreboards are set all ready, which is safe because a
+new producer of a squashed tag is not placed until the tag is free. The
+Helvellyn-ISU interface, section "Flush", gives the cycles.
+
+**Lane disable.** The core's copy of ``LANE_EN`` is taken at every ``clk``
+edge. Steering stops placing into a disabled lane from the cycle after the copy
+changes. Micro-ops already in the lane are issued, and once the lane is empty
+its clock gate closes and ``STATUS.DRAINED`` shows it. A write of 0 is refused,
+so one lane is always enabled.
+
+**Result-port reservation.** A lane selects no single-cycle micro-op in the
+cycle in which it broadcasts a registered wake-up. The reservation also holds
+for a wake-up whose tag is squashed, because its result still arrives.
+
+**Starvation of a head waiting on a remote tag.** A head learns of a tag from
+the other cluster only through its lane's lookup, which a refill takes first.
+A lane that issues from other strands with refills every cycle never gives the
+lookup to that head, so younger heads of the lane can pass it without end. The
+design is frozen with this behaviour. A later change, placed in the strips
+beside the lane SRAMs, counts the passes and blocks younger heads of the lane
+once a head has been passed 16 times.
+
+
+12. Risks
+=========
+
+The risks carried into the implementation are listed below with their
+mitigation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Risk
+     - Mitigation
+   * - 1
+     - Wake-up and select loop in one cycle at the slow corner, about 25 ps
+       left on the lookup path.
+     - Heads beside their SRAMs with the columns on the outer sides of lane
+       pairs, LVT on the loop, SLVT within the 28% limit where needed.
+   * - 2
+     - Cross-cluster tag and operand buses in one cycle of wire around the
+       keep-out.
+     - Registers at the source and above the keep-out, routes on M5 to M7
+       north of the keep-out.
+   * - 3
+     - ``res_*`` to the queue register has no margin after derate.
+     - LVT, registers at the pins. If placed timing misses, the mask is read
+       one cycle ahead from the issue or the wake-up that precedes the result.
+   * - 4
+     - Steering placement loop.
+     - Candidates and dependence matrix precomputed in S1, fixed-depth
+       conflict matrix in S2.
+   * - 5
+     - Cell count against about 50,000.
+     - ``STRANDS`` set at first synthesis.
+   * - 6
+     - Hold between the ``clk`` and ``axi_clk`` trees and into the SRAMs.
+     - Balanced trees, 20 ps port arrival difference in the constraints,
+       halo for hold buffers.
+   * - 7
+     - ``wake_*`` into its register, with the squashed check.
+     - Register at the pin, LVT.
+   * - 8
+     - South pin density, 1,148 pins under each cluster.
+     - Pins on two vertical layers (M3 and M5), spread under their lanes.
