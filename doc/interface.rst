@@ -597,16 +597,20 @@ consumer lanes in the other cluster.
      - A result on ``res_*[L]`` in cycle r whose tag T is not squashed is on
        slot L in cycle r+1, with ``fwd_tag`` = T, ``fwd_data`` equal to
        ``res_data`` and ``fwd_mask`` equal to the consumer mask of T as it
-       stands at the end of cycle r-1.
+       stands at the end of cycle r-2. The queue reads the mask in cycle r-1
+       for the result that the lane owes in cycle r (a single-cycle micro-op
+       on ``iss_*`` in r-1, or a multi-cycle one whose wake-up came in r-4),
+       because a 160-entry read does not fit after the result's arrival.
    * - F2
      - Slot L has ``fwd_mask`` = 0 in cycle r+1 when ``res_valid[L]`` is 0 in
-       cycle r, when T is squashed in cycle r, or when no consumer lane is
-       recorded for T.
+       cycle r, when T is squashed in cycle r-1, when r is the cycle after the
+       squash copy (f+3, every result then being squashed), or when no
+       consumer lane is recorded for T.
    * - F3
      - The bit of lane K is set in the mask of T when a consumer of T, placed
        after the current producer of T, is placed in lane K of the other
        cluster. The consumer's W cycle (its ``disp_*`` cycle + 3 without a
-       stall) must be r-1 or earlier for the bit to reach the result of cycle
+       stall) must be r-2 or earlier for the bit to reach the result of cycle
        r.
    * - F4
      - Every consumer in the other cluster that is on ``iss_*`` in cycle r+1
@@ -614,7 +618,7 @@ consumer lanes in the other cluster.
    * - F5
      - Every set bit belongs to a consumer of that incarnation of T that is,
        or was, in that lane. A consumer placed too late for the mask issues
-       in cycle r+3 or later and reads the register file.
+       in cycle r+2 or later and reads the register file.
    * - F6
      - The placement of a producer with destination T clears the mask of T in
        both queues at the end of its W cycle.
@@ -948,8 +952,8 @@ resource in one cycle, or states that the order is free.
        refill is due, so the new entry follows without a gap.
    * - Consumer placement (mask write) and result on one tag
      - The result of cycle r reads the mask as it stands at the end of cycle
-       r-1. A consumer whose W cycle is r is not in that mask and reads the
-       register file (F3, F5).
+       r-2. A consumer whose W cycle is r-1 or later is not in that mask and
+       issues in r+2 or later, so it reads the register file (F3, F5).
    * - Mask set and mask clear of one tag at one edge
      - The set wins. The consumer belongs to the new producer of the tag.
    * - Flush and dispatch

@@ -5,7 +5,7 @@
 module helvellyn_isu
   import isu_pkg::*;
 #(
-  parameter int STRANDS = 4
+  parameter int STRANDS = 2
 ) (
   // Clocks and resets
   input  logic           clk,
@@ -248,7 +248,18 @@ module helvellyn_isu
     logic [CLUSTER_LANES-1:0][DATA_WIDTH-1:0] queue_fwd_data;
     logic [CLUSTER_LANES-1:0][3:0]            queue_fwd_mask;
 
+    logic [CLUSTER_LANES-1:0]                 queue_issue_valid;
+    logic [CLUSTER_LANES-1:0][TAG_WIDTH-1:0]  queue_issue_tag;
+    logic [CLUSTER_LANES-1:0]                 queue_wake_valid;
+    logic [CLUSTER_LANES-1:0][TAG_WIDTH-1:0]  queue_wake_tag;
+
     for (genvar l = 0; l < CLUSTER_LANES; l++) begin : g_slot_ports
+      localparam int ISSUE_LSB = (FIRST + l) * UOP_WIDTH;
+
+      assign queue_issue_valid[l] = iss_valid[FIRST + l] & iss_uop[ISSUE_LSB + DEST_VALID_BIT] & ~iss_uop[ISSUE_LSB + MULTI_CYCLE_BIT];
+      assign queue_issue_tag[l]   = iss_uop[ISSUE_LSB + DEST_LSB +: TAG_WIDTH];
+      assign queue_wake_valid[l]  = wake_valid[FIRST + l];
+      assign queue_wake_tag[l]    = wake_tag[(FIRST + l) * TAG_WIDTH +: TAG_WIDTH];
       assign queue_res_valid[l] = res_valid[FIRST + l];
       assign queue_res_tag[l]   = res_tag[(FIRST + l) * TAG_WIDTH +: TAG_WIDTH];
       assign queue_res_data[l]  = res_data[(FIRST + l) * DATA_WIDTH +: DATA_WIDTH];
@@ -260,20 +271,24 @@ module helvellyn_isu
     isu_xq #(
       .SOURCE_CLUSTER (c)
     ) u_xq (
-      .clk          (clk),
-      .reset        (core_reset),
-      .flush        (flush_cluster[CLUSTERS - 1 - c]),
-      .scan_en      (scan_en),
-      .res_valid    (queue_res_valid),
-      .res_tag      (queue_res_tag),
-      .res_data     (queue_res_data),
-      .squashed     (squashed),
-      .write_valid  (write_valid),
-      .write_uop    (write_uop),
-      .write_remote (write_remote),
-      .fwd_tag      (queue_fwd_tag),
-      .fwd_data     (queue_fwd_data),
-      .fwd_mask     (queue_fwd_mask)
+      .clk                (clk),
+      .reset              (core_reset),
+      .flush              (flush_cluster[CLUSTERS - 1 - c]),
+      .scan_en            (scan_en),
+      .res_valid          (queue_res_valid),
+      .res_tag            (queue_res_tag),
+      .res_data           (queue_res_data),
+      .issue_result_valid (queue_issue_valid),
+      .issue_result_tag   (queue_issue_tag),
+      .wake_valid         (queue_wake_valid),
+      .wake_tag           (queue_wake_tag),
+      .squashed           (squashed),
+      .write_valid        (write_valid),
+      .write_uop          (write_uop),
+      .write_remote       (write_remote),
+      .fwd_tag            (queue_fwd_tag),
+      .fwd_data           (queue_fwd_data),
+      .fwd_mask           (queue_fwd_mask)
     );
   end
 

@@ -14,6 +14,10 @@ module isu_xq
   input  logic [CLUSTER_LANES-1:0]                   res_valid,
   input  logic [CLUSTER_LANES-1:0][TAG_WIDTH-1:0]    res_tag,
   input  logic [CLUSTER_LANES-1:0][DATA_WIDTH-1:0]   res_data,
+  input  logic [CLUSTER_LANES-1:0]                   issue_result_valid,
+  input  logic [CLUSTER_LANES-1:0][TAG_WIDTH-1:0]    issue_result_tag,
+  input  logic [CLUSTER_LANES-1:0]                   wake_valid,
+  input  logic [CLUSTER_LANES-1:0][TAG_WIDTH-1:0]    wake_tag,
   input  logic [TAGS-1:0]                            squashed,
   input  logic [LANES-1:0]                           write_valid,
   input  logic [LANES-1:0][UOP_WIDTH-1:0]            write_uop,
@@ -127,24 +131,73 @@ module isu_xq
   end
 
   // --------------------------------------------------------------------------
-  // Queue register, one slot per source lane
+  // Mask read one cycle ahead of the result
   // --------------------------------------------------------------------------
 
-  for (genvar slot = 0; slot < CLUSTER_LANES; slot++) begin : g_slot
-    logic                     slot_clock;
-    logic [TAG_WIDTH-1:0]     slot_tag;
-    logic [DATA_WIDTH-1:0]    slot_data;
-    logic                     slot_squashed;
-    logic [CLUSTER_LANES-1:0] slot_mask;
+  // The result of cycle r arrives too late for a 160-entry read, so the mask
+  // and the squashed bit are read in cycle r-1 for the result that the lane
+  // owes in cycle r: a single-cycle micro-op on iss_* in r-1, or a multi-cycle
+  // one whose wake-up came in r-4. The result-port reservation makes these
+  // exclusive. A consumer placed at W in r-1 is missed, but it issues in r+2
+  // or later and reads the register file.
+  localparam int WAKE_LEAD = 3;
 
-    assign slot_squashed = squashed[res_tag[slot]];
-    assign slot_mask     = mask[res_tag[slot]];
+  for (genvar slot = 0; slot < CLUSTER_LANES; slot++) begin : g_slot
+    logic [WAKE_LEAD-1:0]                wake_pipe_valid;
+    logic [WAKE_LEAD-1:0][TAG_WIDTH-1:0] wake_pipe_tag;
+    logic                                due_valid;
+    logic [TAG_WIDTH-1:0]                due_tag;
+    logic                                due_squashed;
+    logic [CLUSTER_LANES-1:0]            due_mask;
+    logic [CLUSTER_LANES-1:0]            ahead_mask;
+    logic                                after_flush;
+    logic                                slot_clock;
+    logic [TAG_WIDTH-1:0]                slot_tag;
+    logic [DATA_WIDTH-1:0]               slot_data;
+
+    // Wake-up delay to the cycle before its result
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        wake_pipe_valid <= '0;
+      end else begin
+        wake_pipe_valid <= {wake_pipe_valid[WAKE_LEAD-2:0], wake_valid[slot]};
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (reset || flush || !res_valid[slot] || slot_squashed) begin
+      wake_pipe_tag <= {wake_pipe_tag[WAKE_LEAD-2:0], wake_tag[slot]};
+    end
+
+    // Result owed in the next cycle
+    assign due_valid    = issue_result_valid[slot] || wake_pipe_valid[WAKE_LEAD-1];
+    assign due_tag      = issue_result_valid[slot] ? issue_result_tag[slot] : wake_pipe_tag[WAKE_LEAD-1];
+    assign due_squashed = squashed[due_tag];
+    assign due_mask     = mask[due_tag];
+
+    always_ff @(posedge clk) begin
+      if (reset || flush || !due_valid || due_squashed) begin
+        ahead_mask <= '0;
+      end else begin
+        ahead_mask <= due_mask;
+      end
+    end
+
+    // Results in the cycle after the flush copy are all squashed, though the
+    // squashed vector read ahead in the flush cycle does not show it yet.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        after_flush <= 1'b0;
+      end else begin
+        after_flush <= flush;
+      end
+    end
+
+    // Queue register
+    always_ff @(posedge clk) begin
+      if (reset || flush || after_flush || !res_valid[slot]) begin
         fwd_mask[slot] <= '0;
       end else begin
-        fwd_mask[slot] <= slot_mask;
+        fwd_mask[slot] <= ahead_mask;
       end
     end
 
