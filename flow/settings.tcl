@@ -1,0 +1,117 @@
+# ============================================================================
+# settings.tcl : Layout settings of helvellyn_isu, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+set design_top          helvellyn_isu
+set platform_dir        $::env(PLATFORM_DIR)
+set thread_count        8
+set vt_flavors          {L SL}
+set lib_corner_slow     SS
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
+
+# The constraints name an RVT buffer as the neighbours' driver
+set driver_library      asap7sc7p5t_INVBUF_RVT
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline: twice as wide as tall, cells and macros at half of the core
+set start_utilization   0.50
+set aspect_width        2.0
+set row_height          0.270
+set site_width          0.054
+set core_margin         1.080
+
+# Placement grid of macros: a common multiple of the row height and the
+# M4 pitch in y (2.16 um) keeps the macro pins on the M4 tracks
+set macro_grid_x        0.432
+set macro_grid_y        2.160
+
+# SRAM columns
+set sram_master         fakeregfile_64x64
+set south_band          8.640
+set pin_channel         4.320
+set column_halo         1.080
+set row_min_width       14.0
+
+# Sensor keep-out, between the clusters
+set keepout_share       0.06
+set keepout_south       5.0
+set keepout_layers      {M1 M2 M3 M4}
+
+# Late-change strips beside each lane's SRAM column
+set strip_width         3.024
+set strip_density       30
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers_vertical   {M3 M5}
+set pin_layers_horizontal {M4}
+set pin_min_tracks        2
+set clock_pin_layer       M5
+set clock_pin_clearance   1.0
+set west_pin_share        0.45
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_width            0.120
+set m5_spacing          0.072
+set m5_pitch            5.400
+set m6_width            0.288
+set m6_spacing          0.096
+set m6_pitch            5.400
+set m7_width            0.544
+set m7_spacing          0.256
+set m7_pitch            10.800
+set m8_width            1.600
+set m8_spacing          1.000
+set m8_pitch            21.600
+set m9_width            1.600
+set m9_spacing          1.000
+set m9_pitch            21.600
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count    16
+set scan_lockup_master  DLLx1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set layer_adjustment    0.25
+set setup_margin        0.0
+set max_displacement    20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_top_layer     M7
+set supply_pin_layer    M9

@@ -1,0 +1,38 @@
+# ============================================================================
+# setup.tcl : Libraries, design and constraints for every stage
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+# Libraries at the slow corner
+foreach flavor $vt_flavors {
+  foreach group {AO INVBUF OA SIMPLE} {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${lib_corner_slow}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_${lib_corner_slow}_nldm_*.lib]
+}
+foreach file [glob $platform_dir/lib/NLDM/${driver_library}_${lib_corner_slow}_nldm_*.lib*] {
+  read_liberty $file
+}
+read_liberty $platform_dir/lib/NLDM/${sram_master}.lib
+
+# Design: the netlist at the first stage, else the previous stage's database
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/${sram_master}.lef
+  read_verilog $::env(STAGE_INPUT)
+  link_design $design_top
+}
+
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
