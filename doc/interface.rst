@@ -762,7 +762,9 @@ reset and A0 the first ``axi_clk`` cycle after the AXI4-Lite reset.
        from cycle q+2, which is cycle R0.
    * - R4
      - ``cred_return`` is 0 in cycles R0 to R0+15 and 4 in cycles R0+16 to
-       R0+21 (start-up credits, ``CREDIT_DELAY`` = 16 in the package).
+       R0+21 (start-up credits, ``CREDIT_DELAY`` = 16 in the package). The
+       credit of a micro-op that leaves the buffer in that window is returned
+       after it, at most 4 a cycle, in the order the credits fell due.
    * - R5
      - The first micro-op can be on ``disp_*`` in cycle R0+17. Sent then, into
        an empty strand, it is on ``iss_*`` in cycle R0+23.

@@ -19,8 +19,6 @@ module isu_dispatch
 
   localparam int BANKS         = DISPATCH_WIDTH;
   localparam int ROWS          = CREDITS / BANKS;
-  localparam int RETURN_CYCLES = CREDITS / DISPATCH_WIDTH;
-  localparam int STARTUP_END   = CREDIT_DELAY + RETURN_CYCLES;
 
   // --------------------------------------------------------------------------
   // Input register
@@ -258,31 +256,44 @@ module isu_dispatch
   // Credit return
   // --------------------------------------------------------------------------
 
-  // After reset the full credit count is returned, DISPATCH_WIDTH a cycle,
-  // from cycle CREDIT_DELAY on. A flush ends this because both ends then
-  // count full credit.
+  // After reset the full credit count falls due in cycle CREDIT_DELAY and is
+  // returned DISPATCH_WIDTH a cycle. Credits of micro-ops that leave in the
+  // meantime wait in the owed count, so none is lost. A flush clears both,
+  // because both ends then count full credit.
   logic [4:0] startup_count;
-  logic       startup_return;
+  logic       startup_grant;
+  logic [4:0] credits_owed;
+  logic [5:0] credits_due;
+  logic [2:0] credits_now;
 
-  assign startup_return = (startup_count >= 5'(CREDIT_DELAY - 1)) && (startup_count < 5'(STARTUP_END - 1));
+  assign startup_grant = (startup_count == 5'(CREDIT_DELAY - 1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       startup_count <= '0;
     end else if (flush) begin
-      startup_count <= 5'(STARTUP_END);
-    end else if (startup_count < 5'(STARTUP_END)) begin
+      startup_count <= 5'(CREDIT_DELAY);
+    end else if (startup_count < 5'(CREDIT_DELAY)) begin
       startup_count <= startup_count + 5'd1;
+    end
+  end
+
+  assign credits_due = 6'(credits_owed) + 6'(window_pop) + (startup_grant ? 6'(CREDITS) : 6'd0);
+  assign credits_now = (credits_due > 6'(DISPATCH_WIDTH)) ? 3'(DISPATCH_WIDTH) : 3'(credits_due);
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      credits_owed <= '0;
+    end else begin
+      credits_owed <= 5'(credits_due - 6'(credits_now));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       cred_return <= '0;
-    end else if (startup_return) begin
-      cred_return <= 3'(DISPATCH_WIDTH);
     end else begin
-      cred_return <= window_pop;
+      cred_return <= credits_now;
     end
   end
 
