@@ -30,16 +30,31 @@ group straight from that register in the next cycle. Otherwise the group joins
 the buffer, which holds the micro-ops for which rename has used credits.
 
 Steering works in two stages. The first looks up the last producer of every
-source in the last-producer table, builds the dependence matrix within the
-group and, for each micro-op, the ordered list of lanes that it could take for
-each possible producer lane. The second chooses strands. A micro-op goes behind
-its producer when the producer is the last entry of its strand and has no
-consumer behind it yet. Otherwise it takes an empty strand, in the producer's
-cluster when it has a producer in flight. Micro-ops without a producer in
-flight are spread over the lanes round robin, and within a lane the
-lowest-numbered empty strand is taken. Each lane takes one micro-op per cycle.
-The group is placed up to the first micro-op that cannot be placed, and the
-rest are retried in the next cycle.
+source in the last-producer table, finds the nearest older producer within the
+group, and compares every source with the destinations of the group in the
+second stage, so that a chain across consecutive groups keeps its producer's
+place. The second stage chooses strands. A micro-op follows the producer of
+its first source, else of its second, when that producer is still the tail of
+its strand, the strand is not full and the lane is enabled and not yet written
+in this cycle. Each strand has a tail register (tag and valid) that every
+placement into it replaces, so an entry is the tail exactly while its tag is in
+that register, and a producer with a consumer behind it is no longer a tail.
+A producer in the same group is never followed in the same cycle, because its
+lane is already written, so its consumer takes an empty strand or waits one
+cycle.
+
+Otherwise the micro-op takes the lowest-numbered empty strand of an open lane.
+Lanes are taken round robin from a rotation point that advances by the number
+of such placements, in the producer's cluster first when the micro-op has a
+producer in flight (through an in-group producer, that producer's preferred
+cluster), and in the rotation point's cluster when it has none. A lane is open
+when it is enabled, has an empty strand and is not the lane of a group
+member's producer. The group is placed in program order up to the first
+micro-op that cannot be placed (a squashed destination, no open lane, or a
+clash between the two cluster orders), and the rest wait in the holding
+register for the next cycle. Credits are returned as micro-ops leave the
+buffer for the first stage, so the buffer never holds more than rename's
+credits, whatever steering holds.
 
 A placed micro-op crosses to its lane in one registered cycle (W) and is
 written into its strand. Each strand keeps its first entry (the head) and the
@@ -66,10 +81,14 @@ that has a source not yet known to be ready. Both reads see the scoreboard
 writes of the same edge. The scoreboard bit of a tag is cleared when a new
 producer of that tag is written into its lane, and set by the tag's broadcast.
 
-Each result on ``res_*`` reads the consumer mask of its tag, which steering
-wrote when it placed consumers in the other cluster, and is registered once in
-the inter-cluster queue. It leaves on the forwarding slot of its lane in the
-next cycle, in time for a consumer issued in that cycle.
+Each result on ``res_*`` is registered once in the inter-cluster queue and
+leaves on the forwarding slot of its lane in the next cycle, in time for a
+consumer issued in that cycle. Its consumer mask, which steering wrote when it
+placed consumers in the other cluster, is read one cycle before the result
+arrives, for the result that the lane owes (a single-cycle micro-op issued in
+the previous cycle, or a multi-cycle one whose wake-up came four cycles
+before). A 160-entry read does not fit between the result's arrival at 680 ps
+and the queue register.
 
 
 2. Units
@@ -93,10 +112,10 @@ The unit is built from the modules below, one per file.
        start-up credit counter.
    * - ``isu_steer``
      - 1
-     - Last-producer table (160 entries of lane, strand, valid and "has a
-       consumer"), strand occupancy counts, S1 and S2 stages with the
-       holding register, the lane write registers (W) and the core's copy of
-       the lane-enable mask.
+     - Last-producer table (160 entries of lane, strand and valid), a tail
+       register per strand in place of the plan's "has a consumer" bit, strand
+       occupancy counts, S1 and S2 stages with the holding register, the lane
+       write registers (W) and the core's copy of the lane-enable mask.
    * - ``isu_cluster``
      - 2
      - Ready scoreboard (160 bits), tag broadcast, lane lookups and the
