@@ -1,0 +1,65 @@
+# ==============================================================================
+# Makefile : Build, check and sign-off targets of helvellyn_isu
+# ==============================================================================
+
+DESIGN           := helvellyn_isu
+
+# Strands per lane: empty keeps the RTL's default, which the bench also sees
+STRANDS          ?=
+
+# Installed flow scripts and platforms
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Sources, in the order that design.json gives
+RTL_FILES        ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FUNC         := constraints/func.sdc
+SDC_SHIFT        := constraints/shift.sdc
+SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
+
+# Build folders and the files passed between the steps
+BUILD            := build
+SYNTH_DIR        := $(BUILD)/synth
+SYNTH_NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
+PNR_DIR          := $(BUILD)/pnr
+PLACED_DEF       := $(PNR_DIR)/7_place.def
+PLACED_NETLIST   := $(PNR_DIR)/7_place.v
+FINAL_DEF        := $(PNR_DIR)/final.def
+FINAL_GDS        := $(PNR_DIR)/final.gds
+EQUIV_DIR        := $(BUILD)/equiv
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth equiv equiv-synth signoff-lock signoff-early-synth signoff-early ci clean
+
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff-lock:
+	signoff validate $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff_lock
+
+signoff-early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) place
+	$(MAKE) signoff-early
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_*

@@ -1,0 +1,95 @@
+{
+  "top": "helvellyn_isu",
+  "files": [
+    "rtl/isu_pkg.sv",
+    "rtl/isu_sync.sv",
+    "rtl/isu_reset_sync.sv",
+    "rtl/isu_clock_gate.sv",
+    "rtl/isu_sram_64x64.sv",
+    "rtl/isu_flush.sv",
+    "rtl/isu_axil.sv",
+    "rtl/isu_dispatch.sv",
+    "rtl/isu_inflight.sv",
+    "rtl/isu_steer_table.sv",
+    "rtl/isu_steer.sv",
+    "rtl/isu_lane_tag_match.sv",
+    "rtl/isu_lane_oldest.sv",
+    "rtl/isu_lane_lookup.sv",
+    "rtl/isu_lane_strand.sv",
+    "rtl/isu_lane.sv",
+    "rtl/isu_cluster_scoreboard.sv",
+    "rtl/isu_cluster.sv",
+    "rtl/isu_xq.sv",
+    "rtl/helvellyn_isu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "helvellyn_isu_tb",
+    "files": [
+      "tb/isu_tb_pkg.sv",
+      "tb/isu_tb_axil_master.sv",
+      "tb/isu_tb_model.sv",
+      "tb/helvellyn_isu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=chains",
+      "+test=review",
+      "+test=flush +seed=1",
+      "+test=flush +seed=2",
+      "+test=reset",
+      "+test=lanes +seed=3",
+      "+test=axi +seed=4",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13",
+      "+test=random +seed=14"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/isu_tb_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "WiDGET: Wisconsin Decoupled Grid Execution Tiles (ISCA 2010 talk)"
+    ]
+  }
+}

@@ -1,0 +1,78 @@
+# ==============================================================================
+# helvellyn_isu.toml : Sign-off configuration of the flat issue unit
+# ==============================================================================
+
+include = "signoff/helvellyn_isu.limits.toml"
+name = "helvellyn_isu-$variant"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/helvellyn_isu.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift only. In func they still
+# reach the scan inputs of the flops, so they get half the core period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+# ------------------------------------------------------------------------------
+# Lane SRAMs
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops are chain links and take the scan input, not the reset pin"
+
+# ------------------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains stitched by location after global placement"
