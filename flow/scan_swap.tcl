@@ -43,6 +43,44 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan flops: $swapped swapped"
+
+# Clock gates that synthesis inferred have their test enable tied low; in
+# shift their registers would get no clock, so every gate takes scan_en.
+set rewired 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net eq $scan_enable} {
+    continue
+  }
+  if {$test_net ne "NULL"} {
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable
+  incr rewired
+}
+puts "Clock gates: $rewired test enables moved to scan_en"
+
+# Tie cells left with no load go
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    puts "Removed unloaded tie cell [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
 global_connect
 
 write_db  $::env(STAGE_OUTPUT).odb
