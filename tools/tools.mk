@@ -68,3 +68,30 @@ equiv: $(EQUIV_NETLIST)
 
 equiv-synth:
 	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of a netlist, and four-state reset check
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
+SCAN_CHAINS  ?= $(PNR_DIR)/6_scan_stitch.chains
+SCAN_DIR     := $(BUILD)/scan_shift
+RESET_X_DIR  := $(BUILD)/reset_x
+
+.PHONY: scan-shift reset-x
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	gatesyn models $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(SCAN_DIR)/cells.v 2> $(SCAN_DIR)/models.log
+	python3 scripts/netlist_cell_models.py $(SCAN_NETLIST) > $(SCAN_DIR)/extra_cells.sv
+	timeout 1200 poppy sim --top isu_scan_shift_tb --seed 1 -nospecify $(SCAN_DIR)/cells.v $(SCAN_DIR)/extra_cells.sv \
+	  models/fakeregfile_64x64.sv $(SCAN_NETLIST) tests/scan_shift/isu_scan_shift_tb.sv > $(SCAN_DIR)/sim.log 2>&1
+	python3 scripts/check_scan_shift.py $(SCAN_CHAINS) $(SCAN_DIR)/sim.log
+
+reset-x:
+	rm -rf $(RESET_X_DIR)
+	mkdir -p $(RESET_X_DIR)
+	timeout 600 poppy sim --top isu_reset_x_tb --seed 1 $(RTL_FILES) models/fakeregfile_64x64.sv \
+	  models/ICGx2_ASAP7_75t_L.sv tests/reset_x/isu_reset_x_tb.sv > $(RESET_X_DIR)/sim.log 2>&1 \
+	  || { tail -5 $(RESET_X_DIR)/sim.log; exit 1; }
+	tail -1 $(RESET_X_DIR)/sim.log
