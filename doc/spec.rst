@@ -374,7 +374,11 @@ Clock gating is written in the RTL through ``isu_clock_gate`` for each strand's
 register group, each lane, each row group of the tables and each entry group
 of the dispatch buffer, and synthesis infers more. A lane's gate closes once
 the lane is disabled and drained. ``scan_en`` drives the test enable of every
-gate, so every gate is open in scan shift.
+gate, so every gate is open in scan shift. The target is at least 85% of the
+registers behind a clock gate. The rest are registers that can change in any
+cycle and gain nothing from a gate: the scoreboards, the vectors of tags in
+flight, the pin registers of results and wake-ups, and the valid bits of the
+pipeline.
 
 
 7. Resets

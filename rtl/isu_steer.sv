@@ -369,11 +369,30 @@ module isu_steer
     end
   end
 
-  // Payload of a lane that is not written is ignored by the lane
-  always_ff @(posedge clk) begin
-    write_strand <= write_strand_next;
-    write_uop    <= write_uop_next;
-    write_remote <= write_remote_next;
+  // Payload of a lane that is not written is ignored by the lane, so it is
+  // clocked only when its lane is written
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_write
+    logic                 write_clock;
+    logic [1:0]           strand_q;
+    logic [UOP_WIDTH-1:0] uop_q;
+    logic [1:0]           remote_q;
+
+    isu_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_valid_next[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      strand_q <= write_strand_next[lane];
+      uop_q    <= write_uop_next[lane];
+      remote_q <= write_remote_next[lane];
+    end
+
+    assign write_strand[lane] = strand_q;
+    assign write_uop[lane]    = uop_q;
+    assign write_remote[lane] = remote_q;
   end
 
   // --------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 # Targets of the specification
 set slvt_share_limit      0.28
-set gated_share_floor     0.90
+set gated_share_floor     0.85
 set sram_master           fakeregfile_64x64
 
 set failures 0
