@@ -425,14 +425,17 @@ testbench accepts any lane that these rules allow.
        in placement order.
    * - P2
      - A micro-op is placed behind its producer (of source 1, else of source
-       2) when that producer is the last entry of its strand, has no
-       consumer placed behind it yet, and its lane is enabled and not yet
-       written in this cycle.
+       2) when that producer was the last micro-op placed into its strand
+       (no consumer placed behind it yet), the strand is not full, and its
+       lane is enabled and not yet written in this cycle. This holds also
+       when the producer has already issued and its strand is empty.
    * - P3
-     - Otherwise the micro-op goes into an empty strand of an enabled lane not
-       yet written in this cycle. When it has a producer in flight, a lane of
-       the producer's cluster is preferred. Otherwise lanes are taken round
-       robin.
+     - Otherwise the micro-op goes into the lowest-numbered empty strand of
+       an open lane: enabled, not yet written in this cycle, and not the lane
+       of the producer of another micro-op of the same group (the oldest
+       micro-op of the group may still take such a lane). When it has a
+       producer in flight, a lane of the producer's cluster is preferred.
+       Lanes are taken round robin within that preference.
    * - P4
      - At most one micro-op is written into a lane per cycle. The group is
        placed up to the first micro-op that cannot be placed, and the rest are
