@@ -55,7 +55,7 @@ signoff-early: place
 # ------------------------------------------------------------------------------
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
