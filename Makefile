@@ -35,6 +35,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
