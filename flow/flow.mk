@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : Layout stages of helvellyn_isu, from netlist to placement
+# flow.mk : Layout stages of helvellyn_isu, from netlist to GDS
 # ============================================================================
 
 PNR_DIR      ?= build/pnr
@@ -7,6 +7,7 @@ PNR_NETLIST  ?= build/synth/helvellyn_isu.v
 PNR_SDC      ?= constraints/func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
 
 PNR_COMMON   := flow/settings.tcl flow/setup.tcl
 PNR_ENV      := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(PNR_SDC)
@@ -28,8 +29,20 @@ $(eval $(call pnr_stage,4_scan_swap,$(PNR_DIR)/3_taps.odb,scan_swap))
 $(eval $(call pnr_stage,5_global_place,$(PNR_DIR)/4_scan_swap.odb,global_place))
 $(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_global_place.odb,scan_stitch))
 $(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_scan_stitch.odb,place))
+$(eval $(call pnr_stage,8_cts,$(PNR_DIR)/7_place.odb,cts))
+$(eval $(call pnr_stage,9_cts_repair,$(PNR_DIR)/8_cts.odb,cts_repair))
+$(eval $(call pnr_stage,10_global_route,$(PNR_DIR)/9_cts_repair.odb,global_route))
+$(eval $(call pnr_stage,11_detailed_route,$(PNR_DIR)/10_global_route.odb,detailed_route))
+
+# Fill, then the final database, DEF and netlist beside the stage's own
+$(PNR_DIR)/12_finish.odb $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: \
+    $(PNR_DIR)/11_detailed_route.odb flow/finish.tcl $(PNR_COMMON) $(PNR_SDC)
+	$(PNR_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$(PNR_DIR)/12_finish FINAL_OUTPUT=$(PNR_DIR)/final \
+	  $(PNR) flow/finish.tcl > $(PNR_DIR)/12_finish.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/12_finish.log; exit 1; }
 
 .PHONY: floorplan power-grid taps scan-swap global-place scan-stitch place
+.PHONY: cts global-route route finish gds
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/2_power_grid.odb
 taps:         $(PNR_DIR)/3_taps.odb
@@ -37,6 +50,46 @@ scan-swap:    $(PNR_DIR)/4_scan_swap.odb
 global-place: $(PNR_DIR)/5_global_place.odb
 scan-stitch:  $(PNR_DIR)/6_scan_stitch.odb
 place:        $(PNR_DIR)/7_place.odb
+cts:          $(PNR_DIR)/9_cts_repair.odb
+global-route: $(PNR_DIR)/10_global_route.odb
+route:        $(PNR_DIR)/11_detailed_route.odb
+finish:       $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.png $(PNR_DIR)/final_detail.png
+gds:          $(PNR_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# GDS: the final DEF with the cells' layouts, through the platform's layer
+# map; the lane SRAM has no layout and stays an empty cell
+# ----------------------------------------------------------------------------
+
+GDS_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=$@ -r flow/gds.py > $(PNR_DIR)/final.gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final.gds.log; rm -f $@; exit 1; }
+
+# Pictures of the routed design from the GDS: the whole die with its cells,
+# and a window, in microns, over cluster 0's east SRAM pair, its pin
+# channel and the keep-out's north-west corner, with the wires on M2 to M4
+PICTURE_ENV    := -rd macro_lef=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef -rd macro_name=fakeregfile_64x64
+DETAIL_WINDOW  := 66 28 110 50
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.gds flow/gds_picture.py
+	$(KLAYOUT) -zz -rd gds_file=$< $(PICTURE_ENV) -rd picture_file=$@ -rd width=2000 -rd window="" \
+	  -r flow/gds_picture.py > $(PNR_DIR)/final.picture.log 2>&1 \
+	  && test -s $@
+
+$(PNR_DIR)/final_detail.png: $(PNR_DIR)/final.gds flow/gds_picture.py
+	$(KLAYOUT) -zz -rd gds_file=$< $(PICTURE_ENV) -rd picture_file=$@ -rd width=1600 -rd window="$(DETAIL_WINDOW)" \
+	  -r flow/gds_picture.py > $(PNR_DIR)/final_detail.picture.log 2>&1 \
+	  && test -s $@
 
 # ----------------------------------------------------------------------------
 # Floorplan check: before placement on the tapped floorplan, after it on
@@ -53,6 +106,32 @@ check-floorplan: $(PNR_DIR)/3_taps.odb $(PNR_DIR)/7_place.odb
 	$(CHECK_FLOORPLAN_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/7_place.def \
 	  $(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_placed.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock trees: insertion delay and skew per clock and corner, and between
+# the clocks, after the tree's repair and on the final layout
+# ----------------------------------------------------------------------------
+
+CHECK_CLOCKS_ENV := $(PNR_ENV) FLOW_SETUP=flow/setup.tcl
+
+.PHONY: check-clocks
+check-clocks: $(PNR_DIR)/9_cts_repair.odb $(PNR_DIR)/final.odb
+	$(CHECK_CLOCKS_ENV) STAGE_INPUT=$(PNR_DIR)/9_cts_repair.odb $(PNR) scripts/check_clocks.tcl \
+	  > $(PNR_DIR)/check_clocks_cts.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_clocks_cts.log; exit $$status
+	$(CHECK_CLOCKS_ENV) STAGE_INPUT=$(PNR_DIR)/final.odb $(PNR) scripts/check_clocks.tcl \
+	  > $(PNR_DIR)/check_clocks_final.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_clocks_final.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan chains of the final layout against the list that stitching wrote
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan
+check-scan: $(PNR_DIR)/final.odb $(PNR_DIR)/6_scan_stitch.odb
+	CHECK_DB=$(PNR_DIR)/final.odb CHAIN_LIST=$(PNR_DIR)/6_scan_stitch.chains \
+	  $(PNR) scripts/check_scan_chains.tcl > $(PNR_DIR)/check_scan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_scan.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures, drawn by OpenROAD's viewer from the stages' DEF files

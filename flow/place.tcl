@@ -7,6 +7,60 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# ----------------------------------------------------------------------------
+# A buffer at each port that meets logic
+# ----------------------------------------------------------------------------
+
+# The neighbours' drivers and loads then see one buffer each, as at the
+# ports that synthesis buffered. The buffers are kept by dont_touch, since
+# the timing repair would take them out again.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set logic 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {$input != [$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic || $clocked} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_[llength $port_buffers]"]
+  set port_net [odb::dbNet_create $block "port_net_[llength $port_buffers]"]
+  $bterm connect $port_net
+  if {$input} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$buffer getName]
+}
+puts "Port buffers: [llength $port_buffers]"
+detailed_placement -max_displacement $max_displacement
+if {[llength $port_buffers]} {
+  set_dont_touch [get_cells $port_buffers]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement

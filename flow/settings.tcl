@@ -11,6 +11,7 @@ set platform_dir        $::env(PLATFORM_DIR)
 set thread_count        8
 set vt_flavors          {L SL}
 set lib_corner_slow     SS
+set lib_corner_fast     FF
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
 
 # The constraints name an RVT buffer as the neighbours' driver
@@ -108,10 +109,56 @@ set clock_layers        M4-M7
 set layer_adjustment    0.25
 set setup_margin        0.0
 set max_displacement    20
+set port_buffer         BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the trunks run; the platform's
+# default clock resistance is M1's
+set clock_wire_layer      M5
+set clock_trunk_layers    M5-M7
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_max_slew        60
+set clock_max_skew        40
+set clock_cluster_size    24
+set clock_cluster_span    30
+set clock_ndr             half
+set sram_clock_pin_names  {rclk wclk}
+set sram_clock_buffer     BUFx12f_ASAP7_75t_L
+
+# The AXI tree's chain of delay buffers, and its longest length
+set axi_chain_buffer      BUFx2_ASAP7_75t_L
+set axi_chain_limit       16
+
+# ----------------------------------------------------------------------------
+# Repair after the clock tree
+# ----------------------------------------------------------------------------
+
+set post_tree_setup_margin 10
+set post_tree_hold_margin  5
+set hold_delay_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+set route_setup_margin  5
+set route_hold_margin   5
+set route_bottom_layer  M2
 set route_top_layer     M7
+set route_time_limit    5400
 set supply_pin_layer    M9
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+
+# Each threshold flavour's rows take fillers of their own
+set filler_masters        {}
+foreach flavor $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set physical_only_masters [concat $filler_masters $tap_master]

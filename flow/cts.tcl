@@ -1,0 +1,170 @@
+# ============================================================================
+# cts.tcl : Clock trees of clk and axi_clk, SRAMs on them
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the nets before the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, clocked well ahead of
+# the lane registers that the SRAMs exchange data with. Their clock pins are
+# taken off and hung on the lane's register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach pin_name $sram_clock_pin_names {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "SRAM [$inst getName] pin $pin_name has no clock net"
+    }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Buffers only, so that every branch keeps the clock's polarity; LVT, since
+# the SLVT share is kept for data paths
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span \
+  -apply_ndr $clock_ndr
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins back on their lane's gated tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets two buffers of its own, fed from the root of its lane's
+# gated tree: one beside the lane's clock gate, which then sees one input
+# more and no long wire, and one beside the SRAM's pins, which drives their
+# load. The SRAMs then clock 5 to 30 ps after the lane registers' mean.
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set sram_pins_by_inst [dict create]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend sram_pins_by_inst [[$iterm getInst] getName] $entry
+}
+
+proc place_buffer {name master feed location} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_count 0
+dict for {inst_name entries} $sram_pins_by_inst {
+  lassign [lindex $entries 0] first_iterm net_name
+  set gate_net [$block findNet $net_name]
+  set gate_output ""
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate_output $iterm
+    }
+  }
+  incr sram_count
+  set trunk [place_buffer sram_clock_trunk_$sram_count $buffer_master $gate_net [iterm_centre $gate_output]]
+  set leaf [place_buffer sram_clock_leaf_$sram_count $buffer_master $trunk [iterm_centre $first_iterm]]
+  foreach entry $entries {
+    [lindex $entry 0] connect $leaf
+  }
+  puts "SRAM $inst_name: clock from $net_name through sram_clock_trunk_$sram_count and sram_clock_leaf_$sram_count"
+}
+
+# ----------------------------------------------------------------------------
+# AXI clock delayed to the core clock's mean arrival
+# ----------------------------------------------------------------------------
+
+# Mean of early and late arrival at the rising-edge registers of a clock,
+# the SRAMs left out
+proc mean_latency {clock scene} {
+  global sram_master
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] eq $sram_master} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "No register of $clock has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The AXI tree drives a few dozen registers and comes out far earlier than
+# the core tree; the two clocks time single-cycle paths against each other,
+# so a chain of buffers at the AXI root takes up the difference at the slow
+# corner
+estimate_parasitics -placement
+set core_mean [mean_latency clk $lib_corner_slow]
+set axi_mean  [mean_latency axi_clk $lib_corner_slow]
+set chain_length 0
+set step 0.0
+while {$core_mean - $axi_mean > $step / 2.0} {
+  if {$chain_length >= $axi_chain_limit} {
+    error "axi_clk still [format %.1f [expr {$core_mean - $axi_mean}]] ps ahead of clk after $chain_length chain buffers"
+  }
+  insert_buffer -buffer_cell $axi_chain_buffer -net [[[$block findBTerm axi_clk] getNet] getName] \
+    -buffer_name axi_clk_delay -net_name axi_clk_delayed
+  estimate_parasitics -placement
+  incr chain_length
+  set previous $axi_mean
+  set axi_mean [mean_latency axi_clk $lib_corner_slow]
+  set step [expr {$axi_mean - $previous}]
+}
+puts [format "Clock means at %s: clk %.1f ps, axi_clk %.1f ps, after %d chain buffers" \
+  $lib_corner_slow $core_mean $axi_mean $chain_length]
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Constraints again, with port budgets from the tree's mean arrival
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+write_db  $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
