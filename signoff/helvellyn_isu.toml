@@ -9,11 +9,12 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 variant = "base"
+layout = "build/pnr"
 
 [files]
 synth = "build/synth/helvellyn_isu.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
