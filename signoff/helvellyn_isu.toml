@@ -6,6 +6,7 @@ include = "signoff/helvellyn_isu.limits.toml"
 name = "helvellyn_isu-$variant"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
+patience = 3
 
 [vars]
 variant = "base"
