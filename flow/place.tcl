@@ -39,16 +39,20 @@ foreach bterm [$block getBTerms] {
   if {!$logic || $clocked} {
     continue
   }
-  set name [$bterm getName]
+  # The port keeps its own net, whose name is the port's; the cells behind
+  # it move to a new inner net, so that no inner net carries a port's name.
   set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_[llength $port_buffers]"]
-  set port_net [odb::dbNet_create $block "port_net_[llength $port_buffers]"]
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block "port_net_[llength $port_buffers]"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {$input} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
