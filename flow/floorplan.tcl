@@ -92,13 +92,16 @@ source [file join [file dirname [info script]] macros.tcl]
 
 cut_rows -halo_width_x $column_halo -halo_width_y $column_halo -row_min_width $row_min_width
 
-# Rows that cross the keep-out are split at its sides
+# Rows that cross the keep-out are split at its sides. So are the rows that
+# touch its north and south edges: their rails along the edge would lie in
+# the M1 to M4 blockage over the keep-out's width, where no via reaches them.
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_y0 [expr {[$box yMin] / double($dbu)}]
+  set row_y1 [expr {[$box yMax] / double($dbu)}]
   set row_x0 [expr {[$box xMin] / double($dbu)}]
   set row_x1 [expr {[$box xMax] / double($dbu)}]
-  if {$row_y0 < $keepout_y0 - 1e-6 || $row_y0 >= $keepout_y1 - 1e-6} {
+  if {$row_y1 < $keepout_y0 - 1e-6 || $row_y0 > $keepout_y1 + 1e-6} {
     continue
   }
   if {$row_x1 <= $keepout_x0 + 1e-6 || $row_x0 >= $keepout_x1 - 1e-6} {
