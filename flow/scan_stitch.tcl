@@ -69,9 +69,38 @@ foreach inst [$block getInsts] {
   lassign [inst_centre $inst] x y
   lappend flops [list $inst $domain $x $y]
 }
+
+# A synchronizer's second stage follows its first stage in the chain, so the
+# first stage feeds its own second stage and nothing else; the second stages
+# are taken out here and put back behind their first stages
+set second_stages [dict create]
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {[string match *first_stage* $name]} {
+    dict set second_stages $name [string map {first_stage second_stage} $name]
+  }
+}
+set second_names [dict values $second_stages]
+set second_flops [dict create]
+set band_flops {}
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {$name in $second_names} {
+    dict set second_flops $name $flop
+  } else {
+    lappend band_flops $flop
+  }
+}
+dict for {first second} $second_stages {
+  if {![dict exists $second_flops $second]} {
+    error "No scan flop $second behind $first"
+  }
+}
 set flop_count [llength $flops]
-if {$flop_count < $scan_chain_count} {
-  error "Only $flop_count scan flops"
+set flops $band_flops
+set band_count [llength $flops]
+if {$band_count < $scan_chain_count} {
+  error "Only $band_count scan flops"
 }
 
 # ----------------------------------------------------------------------------
@@ -82,16 +111,18 @@ if {$flop_count < $scan_chain_count} {
 set flops [lsort -integer -index 3 $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chain_count}]
-  set last  [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set first [expr {$chain * $band_count / $scan_chain_count}]
+  set last  [expr {($chain + 1) * $band_count / $scan_chain_count - 1}]
   set band  [lrange $flops $first $last]
   set half  [expr {[llength $band] / 2}]
-  set order [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-                    [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
-
-  # A synchronizer's first stage never ends a chain
-  while {[string match *first_stage* [[lindex $order end 0] getName]]} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  set order {}
+  foreach flop [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+                       [lsort -integer -decreasing -index 2 [lrange $band $half end]]] {
+    lappend order $flop
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $second_stages $name]} {
+      lappend order [dict get $second_flops [dict get $second_stages $name]]
+    }
   }
   lappend chains $order
 }
