@@ -29,7 +29,7 @@ EQUIV_DIR        := $(BUILD)/equiv
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth equiv equiv-synth signoff-lock signoff-early-synth signoff-early ci clean
+.PHONY: all synth equiv equiv-synth signoff-lock signoff-early-synth signoff-early ci signoff clean
 
 all: synth
 
@@ -61,6 +61,16 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------------------
+# Whole sign-off: layout to GDS, views, the sign-off command and own checks
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan scan-shift reset-x
+
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	$(MAKE) -k $(OWN_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_*

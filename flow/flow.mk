@@ -107,6 +107,24 @@ check-floorplan: $(PNR_DIR)/3_taps.odb $(PNR_DIR)/7_place.odb
 	  $(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_placed.log; exit $$status
 
+# Region densities of the placed design, a target of the plan apart from the
+# floorplan targets that CI holds
+.PHONY: check-density
+check-density: $(PNR_DIR)/7_place.odb
+	$(CHECK_FLOORPLAN_ENV) CHECK_STAGE=density CHECK_DEF=$(PNR_DIR)/7_place.def \
+	  $(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_density.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_density.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage share and clock-gated register share of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: check-cells
+check-cells: $(PNR_DIR)/final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(PNR_DIR)/final.def \
+	  $(PNR) scripts/check_cells.tcl > $(PNR_DIR)/check_cells.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |check:' $(PNR_DIR)/check_cells.log; exit $$status
+
 # ----------------------------------------------------------------------------
 # Clock trees: insertion delay and skew per clock and corner, and between
 # the clocks, after the tree's repair and on the final layout

@@ -23,8 +23,16 @@ set edge_distance          0.5
 set failures 0
 set passes   0
 
+# The density stage judges the region densities of the placed design alone;
+# the placed stage judges everything else
+set density_items {density_cluster0_lanes density_cluster1_lanes density_centre density_south_band
+                   density_north_west density_north_centre density_north_east}
+
 proc result {item ok detail} {
-  global failures passes
+  global failures passes env density_items
+  if {($env(CHECK_STAGE) eq "density") != ($item in $density_items)} {
+    return
+  }
   if {$ok} {
     incr passes
     puts [format "PASS %-28s %s" $item $detail]
@@ -59,8 +67,8 @@ proc run_checks {} {
   global supply_pin_layer pin_spacing_tracks south_pin_layer_count edge_distance
 
   set stage $env(CHECK_STAGE)
-  if {$stage ni {floorplan placed}} {
-    error "CHECK_STAGE is $stage, not floorplan or placed"
+  if {$stage ni {floorplan placed density}} {
+    error "CHECK_STAGE is $stage, not floorplan, placed or density"
   }
   source $env(FLOW_SETTINGS)
   foreach lef [list $platform_dir/lef/asap7_tech_1x_201209.lef \
@@ -647,6 +655,10 @@ proc routed_layers_above {segments top_layer tech} {
 
 if {[catch run_checks message]} {
   puts "FAIL check_error                  $message"
+  incr failures
+}
+if {$passes + $failures < ($env(CHECK_STAGE) eq "density" ? [llength $density_items] : 1)} {
+  puts "FAIL check_error                  not every item was judged"
   incr failures
 }
 puts "floorplan check: $passes passed, $failures failed"
