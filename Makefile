@@ -29,6 +29,24 @@ EQUIV_DIR        := $(BUILD)/equiv
 
 .DELETE_ON_ERROR:
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage depends on a stamp of its inputs that is rewritten only when their
+# content changes, so that new dates alone (a checkout, a copy) redo nothing.
+STAMP_DIR := $(BUILD)/stamps
+
+define content_stamp
+$(1): FORCE | $(2)
+	@mkdir -p $$(dir $$@)
+	@{ md5sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all synth equiv equiv-synth signoff-lock signoff-early-synth signoff-early ci signoff clean
 
 all: synth

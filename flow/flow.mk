@@ -14,7 +14,9 @@ PNR_ENV      := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(PNR_SDC)
 
 # Stage: name, input, script, extra scripts
 define pnr_stage
-$(PNR_DIR)/$(1).odb: $(2) flow/$(3).tcl $(4) $(PNR_COMMON) $(PNR_SDC)
+$$(eval $$(call content_stamp,$(PNR_DIR)/$(1).md5,$(2) flow/$(3).tcl $(4) $(PNR_COMMON) $(PNR_SDC)))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5
 	@test -n "$$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(PNR_DIR)
 	$(PNR_ENV) STAGE_INPUT=$(2) STAGE_OUTPUT=$(PNR_DIR)/$(1) \
@@ -35,9 +37,10 @@ $(eval $(call pnr_stage,10_global_route,$(PNR_DIR)/9_cts_repair.odb,global_route
 $(eval $(call pnr_stage,11_detailed_route,$(PNR_DIR)/10_global_route.odb,detailed_route))
 
 # Fill, then the final database, DEF and netlist beside the stage's own
-$(PNR_DIR)/12_finish.odb $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: \
-    $(PNR_DIR)/11_detailed_route.odb flow/finish.tcl $(PNR_COMMON) $(PNR_SDC)
-	$(PNR_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$(PNR_DIR)/12_finish FINAL_OUTPUT=$(PNR_DIR)/final \
+$(eval $(call content_stamp,$(PNR_DIR)/12_finish.md5,$(PNR_DIR)/11_detailed_route.odb flow/finish.tcl $(PNR_COMMON) $(PNR_SDC)))
+
+$(PNR_DIR)/12_finish.odb $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/12_finish.md5
+	$(PNR_ENV) STAGE_INPUT=$(PNR_DIR)/11_detailed_route.odb STAGE_OUTPUT=$(PNR_DIR)/12_finish FINAL_OUTPUT=$(PNR_DIR)/final \
 	  $(PNR) flow/finish.tcl > $(PNR_DIR)/12_finish.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/12_finish.log; exit 1; }
 
