@@ -23,7 +23,9 @@ SYNTH_THREADS  := 8
 SYNTH_SCRIPT   := tools/synth.tcl
 SLVT_LIMIT_PCT ?= 28
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
+$(eval $(call content_stamp,$(STAMP_DIR)/synth.md5,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT),strands $(STRANDS)))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	timeout 3600 gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
