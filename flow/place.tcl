@@ -11,9 +11,10 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # A buffer at each port that meets logic
 # ----------------------------------------------------------------------------
 
-# The neighbours' drivers and loads then see one buffer each, as at the
-# ports that synthesis buffered. The buffers are kept by dont_touch, since
-# the timing repair would take them out again.
+# Every port that reaches a cell gets its own buffer, also where synthesis
+# left one: timing repair may remove or resize a synthesis buffer, and the
+# neighbours' drivers and loads must see one buffer each. The buffers are
+# kept by dont_touch.
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster $port_buffer]
 set port_buffers {}
@@ -23,20 +24,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set logic 0
   set clocked 0
   foreach iterm [$net getITerms] {
-    if {$input != [$iterm isInputSignal]} {
-      continue
-    }
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
       set clocked 1
     }
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
   }
-  if {!$logic || $clocked} {
+  if {[llength [$net getITerms]] == 0 || $clocked} {
     continue
   }
   # The port keeps its own net, whose name is the port's; the cells behind
