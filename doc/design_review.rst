@@ -27,8 +27,9 @@ entered as the runs are made.
      - High
      - Place in program order up to the first micro-op that cannot be
        placed, return credits for those, retry the rest next cycle.
-     - ``+test=group_chains``, ``+test=single_lane``
-     - to be run
+     - ``+test=review`` (in-group chains on lane masks 01 and 11)
+     - Pass, run of commit f7548fd: 277 accepted in 300 cycles on mask 01,
+       384 on 11
    * - DR-2
      - A consumer reaches W, or is refilled, in the cycle its producer's tag
        is broadcast, misses the only broadcast and waits for ever.
@@ -36,9 +37,10 @@ entered as the runs are made.
      - Scoreboard written at the broadcast edge. W arrivals and refills
        compare with local tags and read the scoreboard through that edge's
        writes. W has its own read.
-     - ``+test=back_to_back``, assertion on same-cluster issue one cycle
-       after the producer
-     - to be run
+     - ``+test=review`` and ``+test=chains``; the model checks every cycle
+       that a same-cluster dependent issues no earlier than the cycle after
+       its producer
+     - Pass, run of commit f7548fd
    * - DR-3
      - Two producers of one cluster feed one consumer lane in the other
        cluster in one cycle. One forwarded operand per lane arrives a cycle
@@ -46,8 +48,9 @@ entered as the runs are made.
      - High
      - Eight fixed-latency forwarding slots, one per source lane, each with a
        mask of four consumer lanes. No arbitration.
-     - ``+test=multi_producer_forward``
-     - to be run
+     - ``+test=review`` (four producers of cluster 0 into lane 4 in one
+       cycle)
+     - Pass, run of commit f7548fd
    * - DR-4
      - An entry is appended to the tag-SRAM word that a refill reads at the
        same edge. The old word is issued twice and the new one is lost or
@@ -55,8 +58,8 @@ entered as the runs are made.
      - High
      - Write-through from the write port into the refill. An entry being
        written counts towards the refill.
-     - ``+test=append_refill``
-     - to be run
+     - ``+test=review`` and the refill sweep of ``+test=chains``
+     - Pass, run of commit f7548fd
    * - DR-5
      - A chain with one link per group. The next group reads the producer
        table before the previous group's placements are written, so every
@@ -64,8 +67,8 @@ entered as the runs are made.
      - Medium
      - S1 compares its sources with the destinations and placements of the
        group in S2.
-     - ``+test=interleaved_chains`` (strands per chain counted)
-     - to be run
+     - ``+test=review`` (four interleaved chains, one link a group)
+     - Pass, run of commit f7548fd: each chain in one lane, 800 in 200 cycles
    * - DR-6
      - A squashed load returns after a flush under a tag that rename has
        already given to a new producer. Its consumer wakes early and takes
@@ -74,8 +77,8 @@ entered as the runs are made.
      - In-flight and squashed tag vectors. Late results and wake-ups of
        squashed tags are dropped, and a micro-op whose destination is still
        squashed waits in steering.
-     - ``+test=flush_late_results``
-     - to be run
+     - ``+test=review`` and the squash walk over all 160 tags
+     - Pass, run of commit f7548fd
    * - DR-7
      - Rename restores its credits and sends in the cycle after a flush
        while the buffer is still being cleared, or credits of squashed
@@ -84,8 +87,8 @@ entered as the runs are made.
      - One flush cycle f at the port. Dispatch up to f discarded, from f+1
        kept, no credit returned in f+1. The flush goes straight to the input
        register, buffer and credit register.
-     - ``+test=flush_credits``
-     - to be run
+     - ``+test=review`` and ``+test=flush``
+     - Pass, run of commit f7548fd
    * - DR-8
      - A chain of four in one group makes the placement loop about 40 gate
        levels, about twice the cycle.
@@ -93,9 +96,8 @@ entered as the runs are made.
      - Candidates and dependence matrix computed in S1, fixed-depth conflict
        matrix in S2 (16 to 18 levels), registered hold with a holding
        register.
-     - Placed timing at the slow corner on the steering paths, synthesis and
-       placement run
-     - to be run
+     - Placed and routed timing at SS (runs 05 and 06)
+     - Pass: sign-off setup slack met in both modes at every corner, run 06
    * - DR-9
      - A result arrives 680 ps into its cycle and its consumer needs the
        operand in the next cycle. Two registers between ``res_*`` and
@@ -103,9 +105,10 @@ entered as the runs are made.
      - High
      - Exactly one register, in the queue above the keep-out, with the mask
        read before it.
-     - ``+test=cross_cluster``, placed timing of ``res_*`` to the queue and
-       the queue to ``fwd_*``
-     - to be run
+     - ``+test=review``; placed timing of ``res_*`` into the queue (run 02,
+       then run 06)
+     - Pass after the fix of run 02 (mask read one cycle ahead); run 06
+       timing met
    * - DR-10
      - The AXI4-Lite, flush and scan logic and the keep-out leave cluster 0
        about 75 um wide. Its lane area fills to about 80%, its south pins
@@ -114,9 +117,9 @@ entered as the runs are made.
      - AXI4-Lite, flush and scan logic in the north-west corner. Only heads,
        comparators, arbiters and issue registers beside the SRAMs. A 60%
        density ceiling per region. South pins on two vertical layers.
-     - Floorplan script's region densities and pin spacing, placed
-       congestion map
-     - to be run
+     - Floorplan check of region densities on the placed design
+     - Open: cluster 1 lanes 60.3% and north east 60.2% against about 60%
+       (commit 3fd2d07)
    * - DR-11
      - A multiply on a lane wakes its consumers four cycles before its
        result, and an add is selected on the same lane in the next cycle.
@@ -124,9 +127,9 @@ entered as the runs are made.
      - High
      - Result-port reservation. A lane selects no single-cycle micro-op in
        the cycle in which its registered wake-up is broadcast.
-     - ``+test=result_port``, assertion that no single-cycle micro-op is
-       issued three cycles after a wake-up on its lane
-     - to be run
+     - The model's check that no single-cycle micro-op issues on a lane three
+       cycles after that lane's wake-up, in every run
+     - Pass, run of commit f7548fd
    * - DR-12
      - ``clk`` and ``axi_clk`` arrive at separate ports. A difference in their
        arrival outside the block is not seen by the block's timing and breaks
@@ -135,8 +138,9 @@ entered as the runs are made.
      - A maximum arrival difference of 20 ps between the two clock ports,
        added to setup and hold uncertainty between ``clk`` and ``axi_clk`` in
        both directions, and made a chip integration requirement.
-     - Functional constraints, sign-off timing run
-     - to be run
+     - Constraints (20 ps added between the clocks) and the sign-off timing
+       of run 06
+     - Pass: hold and setup met between the clocks, run 06
    * - DR-13
      - The two resets are released through different synchronizers, a cycle
        or more apart. Credits returned just after the unit's reset are lost
@@ -145,12 +149,17 @@ entered as the runs are made.
      - Start-up credits begin ``CREDIT_DELAY`` = 16 cycles after the internal
        reset releases. Rename must be out of reset by then, as an
        integration requirement.
-     - ``+test=reset_credits``
-     - to be run
+     - ``+test=reset`` (first credits exactly 16 cycles after the internal
+       reset releases)
+     - Pass, run of commit f7548fd
 
 Two further points were noted without being ranked as faults. At
-``STRANDS`` = 2 a strand is reused about four cycles after it is chosen, and the
-sustained workload run (``+test=throughput``) must show that dispatch still
-holds four micro-ops a cycle. ``wake_*`` into its register has little margin
-and must stay LVT with the register at the pin, which the sign-off timing run
-shows.
+``STRANDS`` = 2 a strand is reused about four cycles after it is chosen. The
+sustained workload run (``+test=workload``) shows that dispatch still holds
+four micro-ops a cycle (``dispatch_per_kcycle`` 4000, commit f7548fd).
+``wake_*`` into its register has little margin and must stay LVT with the
+register at the pin; the sign-off timing of run 06 meets it.
+
+The review items were entered here as the runs were made. The interface's
+cycle rules that the bench checks are those of the Helvellyn-ISU interface,
+section "Where requests meet".

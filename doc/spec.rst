@@ -288,9 +288,9 @@ at first synthesis to the value that comes nearest to 50,000 cells.
    * - Size
      - Value
    * - ``STRANDS``
-     - set at first synthesis
+     - 2 (92,068 cells at 4, 84,300 at 3)
    * - Cells at that value
-     - set at first synthesis
+     - 78,189 after synthesis, 16 SRAM macros
    * - Strands in the unit
      - 8 x ``STRANDS``
    * - Head and next flip-flops per lane
@@ -466,16 +466,20 @@ rests on about 50,000 cells at an average of 0.15 um\ :sup:`2` and 16 macros of
    * - Outline, width = 2 x height
      - about 210 x 105 um (first estimate)
    * - Outline at RTL freeze
-     - from the first placement run
+     - die 248.400 x 124.200 um (30,851 um\ :sup:`2`), core 246.240 x
+       122.040 um (30,051 um\ :sup:`2`), 49.35% starting utilization
    * - Sensor keep-out, 6% of the outline
-     - about 36 x 36 um
+     - about 36 x 36 um planned; 43.09 x 43.20 um (6.03%) on the frozen
+       outline
    * - Keep-out position
      - between the clusters, south side about 5 um above the south edge
    * - Region density ceiling
      - about 60%
 
-The outline is fixed at RTL freeze, from the cell area of the first
-placement run, and does not change for the late change.
+The outline is fixed at RTL freeze, from the cell area of the synthesized
+netlist with ``STRANDS`` = 2 (11,085 um\ :sup:`2` of cells and 3,745
+um\ :sup:`2` of macros at 50%), and does not change for the late change.
+The first estimate assumed 50,000 cells, so the frozen outline is larger.
 
 The block is laid out along its data flow, from rename at the north edge to the
 execution units at the south edge.
@@ -760,7 +764,9 @@ mitigation.
        conflict matrix in S2.
    * - 5
      - Cell count against about 50,000.
-     - ``STRANDS`` set at first synthesis.
+     - ``STRANDS`` = 2, the smallest accepted value, still gives 78,189
+       cells; the 128-bit micro-op carried through the buffer, both steering
+       stages and the W registers takes most of the registers. Open.
    * - 6
      - Hold between the ``clk`` and ``axi_clk`` trees and into the SRAMs.
      - Balanced trees, 20 ps port arrival difference in the constraints,

@@ -1,0 +1,35 @@
+.. ============================================================================
+.. runs.rst : Table of the runs that decided something
+.. ============================================================================
+
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off. WNS and TNS are setup at SS,
+hold is the worst hold slack at FF; both are the flow's own figures after
+the stage named, from extracted wires after routing. Overflow counts gcell
+edges over their real track count. The records beside this table give each
+run's paths, diagnosis and fix.
+
+====  =====================  =============  ========  ========  =======  ========  =====  ===========
+Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflow  DRC    Cell area
+====  =====================  =============  ========  ========  =======  ========  =====  ===========
+01    dbe72a8                synthesis      -313 to   --        --       --        --     14,712 um2
+                                            -230 (1)                                      (STRANDS 2)
+02    bb0e308 / 7a86944      placement      -58.2     -1,078    --       0         --     15,201 um2
+                             (STRANDS 4)
+05    3b599fc / 56358cd      routed         +26.5     0         +7.9     0         0      17,763 um2
+06    3b599fc / working      routed         --        --        --       --        --     --        
+      copy (2)
+07    3b599fc / 60765d3      routed         +23.7     0         +5.3     0         0      18,028 um2
+====  =====================  =============  ========  ========  =======  ========  =====  ===========
+
+Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
+to 2. Note 2: see run 06; the layout had a trial setting that no commit
+holds, and its flow figures were overwritten, so only its sign-off verdicts
+are recorded.
+
+Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
+no layout figures. The sign-off verdicts of runs 05 to 07 are in their
+records and in ``signoff.csv``, which ``signoff run --record`` writes.
