@@ -2,13 +2,12 @@
 Helvellyn-ISU design review
 ===============================
 
-The architecture was reviewed before any design work by reviewers who had only
-the requirements and the plan, and who worked concrete cases through it. DR-1
-to DR-10 come from the review of the plan and DR-11 to DR-13 from a second
-review of the plan. Every finding below was fixed in the plan before RTL, and
-none eases a requirement. The table gives each failing case, its severity, the
-fix and the bench run (``+test=NAME``) or flow run that shows it. Results are
-entered as the runs are made.
+The plan was reviewed before any design work by working concrete cases
+through it. DR-1 to DR-10 come from the review of the plan and DR-11 to DR-13
+from a second review of the plan. Each finding below was fixed in the plan or
+the design, and none eases a requirement. The table gives each failing case,
+its severity, the fix and the bench run (``+test=NAME``) or flow run that
+shows it, with its result.
 
 .. list-table::
    :header-rows: 1
