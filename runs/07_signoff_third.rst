@@ -10,7 +10,11 @@ Run 07: whole sign-off run, frozen RTL
 layout that ``make finish`` built from the RTL of commit 3b599fc with the flow
 of commit 60765d3 (one port buffer at every port), bench of commit f7548fd.
 The flow took 10 minutes from placement to GDS on 8 threads; the sign-off
-run took about 45 minutes.
+run took 65 minutes, most of it in the timing audit of clocks and
+constraints. Verdict::
+
+  SIGNOFF FAIL helvellyn_isu-base (not signed off): 27 passed; failed:
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =============  ======================================================
 Check          Result
@@ -26,9 +30,17 @@ placement,     pass
 grid, macros
 routing        5 of 5
 drc, lvs       3 of 3 and 7 of 7
-slack          36 of 36: setup and hold, both modes, SS, TT and FF
+slack          36 of 36: setup and hold, both modes, SS, TT and FF;
+               worst setup +16.4 ps (SS), worst hold +5.0 ps (FF)
 electrical     7 of 13: two pins over the slew limit (below)
-power, ir      4 of 4 and 2 of 2: VDD 2.70%, VSS 2.47% drop
+power, ir      4 of 4 and 2 of 2: 116.6 mW on the workload, VDD 2.70%
+               and VSS 2.47% drop
+clocks         16 of 16: skew 50.0 ps, port register skew 25.8 ps, clock
+               slew 44.2 ps
+sdc,           23 of 23, 19 of 19 and 3 of 3
+constrained,
+exceptions
+goals          2 of 2: ``dispatch_per_kcycle`` 4000, ``issue_peak`` 8
 =============  ======================================================
 
 The two slew misses, the same in both modes::
