@@ -57,6 +57,16 @@ if {$strands eq "rtl"} {
   read_rtl -top $top -parameter STRANDS=$strands $rtl_files
 }
 
+# The lanes' select and lookup keep their borders, built in place, so that
+# their ports stay nets of the netlist that a change to the lookup or the
+# select's requests can be joined to. The late change's pass bound keeps its
+# own, so that its cells can be taken into the frozen netlist as they are.
+set kept_modules {isu_lane_oldest isu_lane_lookup}
+if {[lsearch -glob $rtl_files */isu_lane_pass_bound.sv] >= 0} {
+  lappend kept_modules isu_lane_pass_bound
+}
+set_keep_hierarchy -in_place $kept_modules
+
 # Registers pair by name with the RTL for the equivalence and sign-off checks.
 set_register_policy keep
 set_keep_registers
