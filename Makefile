@@ -54,6 +54,8 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include eco/eco.mk
+-include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -84,7 +86,7 @@ ci:
 # Whole sign-off: layout to GDS, views, the sign-off command and own checks
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan scan-shift reset-x
+OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan check-scan-enable scan-shift reset-x
 
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff

@@ -146,6 +146,65 @@ while {$core_mean - $axi_mean > $step / 2.0} {
 puts [format "Clock means at %s: clk %.1f ps, axi_clk %.1f ps, after %d chain buffers" \
   $lib_corner_slow $core_mean $axi_mean $chain_length]
 
+# ----------------------------------------------------------------------------
+# Scan enables of the clock gates, now that the tree has placed the gates
+# ----------------------------------------------------------------------------
+
+# Each gate's test enable joins the scan-enable segment buffer nearest to
+# it, in leaves of at most scan_enable_leaf_fanout gates.
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+set port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_net [[[[lindex [$port_net getITerms] 0] getInst] findITerm Y] getNet]
+set segments {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_segment_* [$inst getName]]} {
+    lappend segments [list $inst {*}[$inst getLocation]]
+  }
+}
+set segment_gates [dict create]
+foreach iterm [$scan_enable_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [string match scan_enable_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 1e18
+  foreach segment $segments {
+    lassign $segment segment_inst segment_x segment_y
+    set distance [expr {abs($x - $segment_x) + abs($y - $segment_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $segment_inst
+    }
+  }
+  dict lappend segment_gates $nearest [list $iterm $x $y]
+}
+
+$scan_enable_net setDoNotTouch 0
+set gate_leaves 0
+dict for {segment gates} $segment_gates {
+  set segment_net [[$segment findITerm Y] getNet]
+  $segment_net setDoNotTouch 0
+  set gates [lsort -integer -index 1 $gates]
+  for {set first 0} {$first < [llength $gates]} {incr first $scan_enable_leaf_fanout} {
+    set group [lrange $gates $first [expr {$first + $scan_enable_leaf_fanout - 1}]]
+    set leaf_name scan_enable_leaf_gate_$gate_leaves
+    lassign [tree_buffer $scan_enable_leaf_buffer $leaf_name ${leaf_name}_net $group] leaf_input
+    $leaf_input connect $segment_net
+    set leaf [$block findInst $leaf_name]
+    $leaf setDoNotTouch 1
+    [[$leaf findITerm Y] getNet] setDoNotTouch 1
+    incr gate_leaves
+  }
+  $segment_net setDoNotTouch 1
+}
+$scan_enable_net setDoNotTouch 1
+puts "Scan enables of clock gates: [dict size $segment_gates] segments, $gate_leaves leaves"
+
 detailed_placement
 check_placement
 

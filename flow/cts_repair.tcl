@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $post_tree_setup_margin
 
 # Every scan input needs a little hold delay at the fast corner; the delay

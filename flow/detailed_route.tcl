@@ -19,7 +19,8 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 unset_dont_use $hold_delay_cells
 repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -design_args [list -slew_margin $route_slew_margin]
 set_dont_use $hold_delay_cells
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : Fill cells, final database, netlist and timing
+# finish.tcl : Fill cells, filled database and timing
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -41,14 +41,11 @@ if {$open_rows} {
 puts "Rows filled: [dict size $row_width] row heights"
 
 # ----------------------------------------------------------------------------
-# Final views, written before extraction, which drops the router's patches
+# Database, written before extraction, which drops the router's patches
 # ----------------------------------------------------------------------------
 
 write_db  $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
-write_db  $::env(FINAL_OUTPUT).odb
-write_def $::env(FINAL_OUTPUT).def
-write_verilog -remove_cells $physical_only_masters $::env(FINAL_OUTPUT).v
 
 # ----------------------------------------------------------------------------
 # Checks and timing on extracted parasitics

@@ -16,9 +16,12 @@ proc snap_up {value grid} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the netlist's area
+# Outline, fixed at RTL freeze
 # ----------------------------------------------------------------------------
 
+# The frozen outline came from the first synthesis of the frozen RTL at 50%
+# starting utilization. It is kept whatever the netlist's area, so that the
+# late change and later synthesis settings leave it as it is.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,20 +33,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-
-# Die height is rows plus both margins; die width is aspect_width times that
-set rows [expr {int(ceil(sqrt($core_target / $aspect_width) / $row_height))}]
-while 1 {
-  set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-  set sites [expr {int(round(($aspect_width * $die_height - 2 * $core_margin) / $site_width))}]
-  if {$rows * $row_height * $sites * $site_width >= $core_target} {
-    break
-  }
-  incr rows
-}
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core target %.1f um2, %d rows of %d sites" \
-  $cell_area $macro_area $core_target $rows $sites]
+set rows  $frozen_rows
+set sites $frozen_sites
+set core_area [expr {$rows * $row_height * $sites * $site_width}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, %d rows of %d sites, starting utilization %.2f%%" \
+  $cell_area $macro_area $rows $sites [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

@@ -36,16 +36,22 @@ $(eval $(call pnr_stage,9_cts_repair,$(PNR_DIR)/8_cts.odb,cts_repair))
 $(eval $(call pnr_stage,10_global_route,$(PNR_DIR)/9_cts_repair.odb,global_route))
 $(eval $(call pnr_stage,11_detailed_route,$(PNR_DIR)/10_global_route.odb,detailed_route))
 
-# Fill, then the final database, DEF and netlist beside the stage's own
-$(eval $(call content_stamp,$(PNR_DIR)/12_finish.md5,$(PNR_DIR)/11_detailed_route.odb flow/finish.tcl $(PNR_COMMON) $(PNR_SDC)))
+$(eval $(call pnr_stage,12_finish,$(PNR_DIR)/11_detailed_route.odb,finish))
 
-$(PNR_DIR)/12_finish.odb $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/12_finish.md5
-	$(PNR_ENV) STAGE_INPUT=$(PNR_DIR)/11_detailed_route.odb STAGE_OUTPUT=$(PNR_DIR)/12_finish FINAL_OUTPUT=$(PNR_DIR)/final \
-	  $(PNR) flow/finish.tcl > $(PNR_DIR)/12_finish.log 2>&1 \
-	  || { tail -30 $(PNR_DIR)/12_finish.log; exit 1; }
+# Limit repair on the filled database, then the final database, DEF and
+# netlist beside the stage's own. A later change enters here with its own
+# placed and routed database.
+ECO_REPAIR_INPUT ?= $(PNR_DIR)/12_finish.odb
+
+$(eval $(call content_stamp,$(PNR_DIR)/13_eco_repair.md5,$(ECO_REPAIR_INPUT) flow/eco_repair.tcl $(PNR_COMMON) $(PNR_SDC)))
+
+$(PNR_DIR)/13_eco_repair.odb $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/13_eco_repair.md5
+	$(PNR_ENV) STAGE_INPUT=$(ECO_REPAIR_INPUT) STAGE_OUTPUT=$(PNR_DIR)/13_eco_repair FINAL_OUTPUT=$(PNR_DIR)/final \
+	  $(PNR) flow/eco_repair.tcl > $(PNR_DIR)/13_eco_repair.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/13_eco_repair.log; exit 1; }
 
 .PHONY: floorplan power-grid taps scan-swap global-place scan-stitch place
-.PHONY: cts global-route route finish gds
+.PHONY: cts global-route route eco-repair finish gds
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/2_power_grid.odb
 taps:         $(PNR_DIR)/3_taps.odb
@@ -56,6 +62,7 @@ place:        $(PNR_DIR)/7_place.odb
 cts:          $(PNR_DIR)/9_cts_repair.odb
 global-route: $(PNR_DIR)/10_global_route.odb
 route:        $(PNR_DIR)/11_detailed_route.odb
+eco-repair:   $(PNR_DIR)/13_eco_repair.odb
 finish:       $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.png $(PNR_DIR)/final_detail.png
 gds:          $(PNR_DIR)/final.gds
 
@@ -143,6 +150,19 @@ check-clocks: $(PNR_DIR)/9_cts_repair.odb $(PNR_DIR)/final.odb
 	$(CHECK_CLOCKS_ENV) STAGE_INPUT=$(PNR_DIR)/final.odb $(PNR) scripts/check_clocks.tcl \
 	  > $(PNR_DIR)/check_clocks_final.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_clocks_final.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan-enable tree: worst routed slew per corner against the slew limit less
+# the pre-route repair margin (flow/settings.tcl)
+# ----------------------------------------------------------------------------
+
+SCAN_ENABLE_ENV := $(PNR_ENV) FLOW_SETUP=flow/setup.tcl SLEW_LIMIT_NS=0.32
+
+.PHONY: check-scan-enable
+check-scan-enable: $(PNR_DIR)/final.odb
+	$(SCAN_ENABLE_ENV) STAGE_INPUT=$(PNR_DIR)/final.odb $(PNR) scripts/report_scan_enable.tcl \
+	  > $(PNR_DIR)/check_scan_enable.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_scan_enable.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan chains of the final layout against the list that stitching wrote

@@ -20,12 +20,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_delay_cells
-repair_design
+repair_design -slew_margin $repair_slew_margin
 detailed_placement -max_displacement $max_displacement
 check_placement
 

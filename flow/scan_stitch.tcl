@@ -132,17 +132,27 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # ----------------------------------------------------------------------------
 
 set lockup_master [$db findMaster $scan_lockup_master]
+set port_buffer_master [$db findMaster $port_buffer]
 set lockup_count 0
 set chain_file [open $::env(STAGE_OUTPUT).chains w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order [lindex $chains $chain]
 
+  # The scan input reached no cell before, so it gets its port buffer here
   set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
-  set previous_net [$scan_in_port getNet]
-  if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in_port connect $previous_net
+  set port_net [$scan_in_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in_port connect $port_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_scan_in_$chain"]
+  set previous_net [odb::dbNet_create $block "port_net_scan_in_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous_net
+  set box [$scan_in_port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   set previous_inst ""
   set previous_domain [lindex $order 0 1]
   set chain_lockups 0
@@ -169,8 +179,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts $chain_file "flop $chain [$inst getName] $domain"
   }
 
-  # The port kept its tie from the RTL: its buffer now takes the chain, or
-  # the port itself does where no buffer stands at it
+  # The port kept its tie from the RTL behind its port buffer: the buffer
+  # now takes the chain, and the tie's cells are swept below
   set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$scan_out_port getNet]
   set driver ""
@@ -181,35 +191,165 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
     }
   }
-  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    set buffer_input [$driver findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $previous_net
-  } else {
-    $scan_out_port disconnect
-    $scan_out_port connect $previous_net
+  if {$driver eq "" || ![string match port_buffer* [$driver getName]]} {
+    error "scan_out\[$chain\] has no port buffer"
   }
+  set buffer_input [$driver findITerm A]
+  $driver setDoNotTouch 0
+  $buffer_input disconnect
+  $buffer_input connect $previous_net
+  $driver setDoNotTouch 1
   puts [format "Chain %2d: %d flops, %d lockup latches" $chain [llength $order] $chain_lockups]
 }
 close $chain_file
 puts "Scan chains: $scan_chain_count, $flop_count flops, $lockup_count lockup latches"
 
-# Tie cells that drove only the scan outputs
-foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[lindex [$inst getITerms] 0] getNet]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
+# Ties and synthesis buffers that drove only the scan outputs: a cell whose
+# output reaches nothing goes, and then the cell before it
+set swept 0
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$output_net eq "NULL" || ($output_net ne "" && [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+      }
+      incr swept
+      set sweeping 1
     }
   }
-  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+}
+puts "Cells swept behind the scan outputs: $swept"
+
+# ----------------------------------------------------------------------------
+# Scan-enable tree, by the chains' bands
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+# scan_en reaches the SE pin of every scan flop and the test enable of every
+# clock gate, about 15,000 pins. Each chain's band gets a buffer at its
+# centre; it drives one segment buffer in each of scan_enable_segments equal
+# parts of the core's width, and each segment buffer drives leaf buffers of
+# at most scan_enable_leaf_fanout neighbouring loads. A root at the core's
+# centre drives the band buffers. No net of the tree then spans more than a
+# band's width over scan_enable_segments, or the core's height at the root.
+# The tree is kept by dont_touch: repair sized it against estimated wires
+# before, and routing then left a long branch over the slew limit (run 07).
+# The port buffer's net is kept too, so that the clock gates on it wait
+# unbuffered for their leaves.
+set port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_net ""
+foreach iterm [$port_net getITerms] {
+  if {[string match port_buffer* [[$iterm getInst] getName]]} {
+    set scan_enable_net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
+if {$scan_enable_net eq ""} {
+  error "scan_en has no port buffer"
+}
+
+# Buffers and inverter pairs that placement put on scan_en go, and their
+# loads return to the port buffer's net
+proc unbuffered_loads {net inverted} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master_name match kind] && ![$inst isDoNotTouch]} {
+      set output_net [[$inst findITerm Y] getNet]
+      lappend loads {*}[unbuffered_loads $output_net [expr {$inverted ^ ($kind eq "INV")}]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    } elseif {$inverted} {
+      error "scan_en reaches [$inst getName] inverted"
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set removed_buffers [llength [$block getInsts]]
+set scan_enable_pins [unbuffered_loads $scan_enable_net 0]
+set removed_buffers [expr {$removed_buffers - [llength [$block getInsts]]}]
+foreach iterm $scan_enable_pins {
+  if {[$iterm getNet] ne $scan_enable_net} {
+    $iterm disconnect
+    $iterm connect $scan_enable_net
+  }
+}
+puts "scan_en: [llength $scan_enable_pins] pins, $removed_buffers buffers of placement removed"
+
+# Flops by their chain's band. The clock gates stay on the port buffer's net
+# until the clock tree has placed them (cts.tcl), which moves them by up to
+# tens of microns.
+set flop_chain [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  foreach flop [lindex $chains $chain] {
+    dict set flop_chain [[lindex $flop 0] getName] $chain
+  }
+}
+set band_loads [dict create]
+foreach iterm [$scan_enable_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![dict exists $flop_chain [$inst getName]]} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  dict lappend band_loads [dict get $flop_chain [$inst getName]] [list $iterm $x $y]
+}
+
+set core_box   [$block getCoreArea]
+set core_left  [$core_box xMin]
+set core_width [expr {[$core_box xMax] - [$core_box xMin]}]
+set band_inputs {}
+set tree_counts [dict create leaf 0 segment 0 band 0]
+dict for {band loads} $band_loads {
+  set loads [lsort -integer -index 1 $loads]
+  set segment_leaves [dict create]
+  for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_leaf_fanout} {
+    set group [lrange $loads $first [expr {$first + $scan_enable_leaf_fanout - 1}]]
+    set leaf [dict get $tree_counts leaf]
+    set leaf_input [tree_buffer $scan_enable_leaf_buffer scan_enable_leaf_$leaf scan_enable_leaf_net_$leaf $group]
+    dict incr tree_counts leaf
+    set segment [expr {min($scan_enable_segments - 1, int(([lindex $leaf_input 1] - $core_left) * $scan_enable_segments / $core_width))}]
+    dict lappend segment_leaves $segment $leaf_input
+  }
+  set segment_inputs {}
+  dict for {segment leaves} $segment_leaves {
+    lappend segment_inputs [tree_buffer $scan_enable_segment_buffer scan_enable_segment_${band}_$segment \
+      scan_enable_segment_net_${band}_$segment $leaves]
+    dict incr tree_counts segment
+  }
+  lappend band_inputs [tree_buffer $scan_enable_band_buffer scan_enable_band_$band scan_enable_band_net_$band $segment_inputs]
+  dict incr tree_counts band
+}
+lassign [tree_buffer $scan_enable_root_buffer scan_enable_root scan_enable_root_net $band_inputs] root_input
+$root_input connect $scan_enable_net
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+$scan_enable_net setDoNotTouch 1
+puts [format "Scan-enable tree: root, %d band, %d segment and %d leaf buffers; %d clock gates wait for the clock tree" \
+  [dict get $tree_counts band] [dict get $tree_counts segment] [dict get $tree_counts leaf] \
+  [expr {[llength [$scan_enable_net getITerms]] - 2}]]
 
 # The late-change strips shaped global placement only: partial blockages
 # over the taps beside the SRAM columns fail the placement check

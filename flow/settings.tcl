@@ -21,12 +21,13 @@ set driver_library      asap7sc7p5t_INVBUF_RVT
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline: twice as wide as tall, cells and macros at half of the core
-set start_utilization   0.50
-set aspect_width        2.0
+# Outline: twice as wide as tall, fixed at RTL freeze from 50% starting
+# utilization (die 248.400 x 124.200 um)
 set row_height          0.270
 set site_width          0.054
 set core_margin         1.080
+set frozen_rows         452
+set frozen_sites        4560
 
 # Placement grid of macros: a common multiple of the row height and the
 # M4 pitch in y (2.16 um) keeps the macro pins on the M4 tracks
@@ -99,6 +100,16 @@ set tap_distance        25
 set scan_chain_count    16
 set scan_lockup_master  DLLx1_ASAP7_75t_L
 
+# Scan-enable tree: root, a buffer per chain band, a segment buffer per
+# quarter of the band's width, and leaves of at most 24 loads (about 6 um of
+# a band at the flops' spread)
+set scan_enable_segments       4
+set scan_enable_leaf_fanout    24
+set scan_enable_leaf_buffer    BUFx4_ASAP7_75t_L
+set scan_enable_segment_buffer BUFx8_ASAP7_75t_L
+set scan_enable_band_buffer    BUFx12f_ASAP7_75t_L
+set scan_enable_root_buffer    BUFx12f_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -110,6 +121,11 @@ set layer_adjustment    0.25
 set setup_margin        0.0
 set max_displacement    20
 set port_buffer         BUFx4_ASAP7_75t_L
+
+# Slew margin of repair before routing: in run 07, nets that the placement
+# and global-route estimates held within the 0.32 ns limit read up to
+# 0.40 ns on extracted parasitics, 25% over
+set repair_slew_margin  25
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -150,6 +166,10 @@ set route_hold_margin   5
 set route_bottom_layer  M2
 set route_top_layer     M7
 set route_time_limit    5400
+
+# Slew margin of repair on extracted parasitics, for the difference between
+# the flow's extraction and sign-off's
+set route_slew_margin   10
 set supply_pin_layer    M9
 
 # ----------------------------------------------------------------------------

@@ -2,20 +2,17 @@
 # helvellyn_isu.toml : Sign-off configuration of the flat issue unit
 # ==============================================================================
 
-include = "signoff/helvellyn_isu.limits.toml"
+include = ["signoff/helvellyn_isu.limits.toml", "signoff/$variant.toml"]
 name = "helvellyn_isu-$variant"
-design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 patience = 3
 
+# The frozen block (base) and its late change (eco); each variant's file
+# names its design, netlist and layout
 [vars]
 variant = "base"
 layout = "build/pnr"
-
-[files]
-synth = "build/synth/helvellyn_isu.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+eco_layout = "build/eco_pnr"
 
 # ------------------------------------------------------------------------------
 # Modes
