@@ -151,7 +151,8 @@ puts [format "Clock means at %s: clk %.1f ps, axi_clk %.1f ps, after %d chain bu
 # ----------------------------------------------------------------------------
 
 # Each gate's test enable joins the scan-enable segment buffer nearest to
-# it, in leaves of at most scan_enable_leaf_fanout gates.
+# it, in leaves of at most scan_enable_leaf_fanout gates within
+# scan_enable_leaf_span of each other.
 source [file join [file dirname [info script]] scan_enable.tcl]
 
 set port_net [[$block findBTerm scan_en] getNet]
@@ -189,9 +190,8 @@ set gate_leaves 0
 dict for {segment gates} $segment_gates {
   set segment_net [[$segment findITerm Y] getNet]
   $segment_net setDoNotTouch 0
-  set gates [lsort -integer -index 1 $gates]
-  for {set first 0} {$first < [llength $gates]} {incr first $scan_enable_leaf_fanout} {
-    set group [lrange $gates $first [expr {$first + $scan_enable_leaf_fanout - 1}]]
+  set span [expr {round($scan_enable_leaf_span * [$block getDbUnitsPerMicron])}]
+  foreach group [leaf_groups $gates $scan_enable_leaf_fanout $span] {
     set leaf_name scan_enable_leaf_gate_$gate_leaves
     lassign [tree_buffer $scan_enable_leaf_buffer $leaf_name ${leaf_name}_net $group] leaf_input
     $leaf_input connect $segment_net

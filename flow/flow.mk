@@ -153,7 +153,7 @@ check-clocks: $(PNR_DIR)/9_cts_repair.odb $(PNR_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
 # Scan-enable tree: worst routed slew per corner against the slew limit less
-# the pre-route repair margin (flow/settings.tcl)
+# the routed repair margin (flow/settings.tcl)
 # ----------------------------------------------------------------------------
 
 SCAN_ENABLE_ENV := $(PNR_ENV) FLOW_SETUP=flow/setup.tcl SLEW_LIMIT_NS=0.32

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Clock port that drives a net, through clock gates, buffers and inverters
 proc clock_root {net} {
@@ -233,6 +234,25 @@ while {$sweeping} {
 puts "Cells swept behind the scan outputs: $swept"
 
 # ----------------------------------------------------------------------------
+# Legal places before the scan-enable tree
+# ----------------------------------------------------------------------------
+
+# The late-change strips shaped global placement only: partial blockages
+# over the taps beside the SRAM columns fail the placement check
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+global_connect
+
+# Global placement leaves some cells over the keep-out and the SRAM halos,
+# and legalization moves them by up to 20 um, so the tree's leaves are
+# grouped on the legal places.
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Scan-enable tree, by the chains' bands
 # ----------------------------------------------------------------------------
 
@@ -240,11 +260,14 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 
 # scan_en reaches the SE pin of every scan flop and the test enable of every
 # clock gate, about 15,000 pins. Each chain's band gets a buffer at its
-# centre; it drives one segment buffer in each of scan_enable_segments equal
+# centre, which drives a buffer in each half of the band; each of those
+# drives one segment buffer in each of its scan_enable_segments / 2 equal
 # parts of the core's width, and each segment buffer drives leaf buffers of
 # at most scan_enable_leaf_fanout neighbouring loads. A root at the core's
-# centre drives the band buffers. No net of the tree then spans more than a
-# band's width over scan_enable_segments, or the core's height at the root.
+# centre drives the band buffers. No net of the tree then spans more than
+# half a band's width, or the core's height at the root. With the band
+# buffer driving its four segments straight, the band's net spanned 190 um
+# and read 280 ps of slew at SS (run 09).
 # The tree is kept by dont_touch: repair sized it against estimated wires
 # before, and routing then left a long branch over the slew limit (run 07).
 # The port buffer's net is kept too, so that the clock gates on it wait
@@ -317,25 +340,30 @@ set core_box   [$block getCoreArea]
 set core_left  [$core_box xMin]
 set core_width [expr {[$core_box xMax] - [$core_box xMin]}]
 set band_inputs {}
-set tree_counts [dict create leaf 0 segment 0 band 0]
+set tree_counts [dict create leaf 0 segment 0 half 0 band 0]
 dict for {band loads} $band_loads {
-  set loads [lsort -integer -index 1 $loads]
   set segment_leaves [dict create]
-  for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_leaf_fanout} {
-    set group [lrange $loads $first [expr {$first + $scan_enable_leaf_fanout - 1}]]
+  foreach group [leaf_groups $loads $scan_enable_leaf_fanout [expr {round($scan_enable_leaf_span * $dbu)}]] {
     set leaf [dict get $tree_counts leaf]
     set leaf_input [tree_buffer $scan_enable_leaf_buffer scan_enable_leaf_$leaf scan_enable_leaf_net_$leaf $group]
     dict incr tree_counts leaf
     set segment [expr {min($scan_enable_segments - 1, int(([lindex $leaf_input 1] - $core_left) * $scan_enable_segments / $core_width))}]
     dict lappend segment_leaves $segment $leaf_input
   }
-  set segment_inputs {}
+  set half_segments [dict create]
   dict for {segment leaves} $segment_leaves {
-    lappend segment_inputs [tree_buffer $scan_enable_segment_buffer scan_enable_segment_${band}_$segment \
+    set half [expr {2 * $segment / $scan_enable_segments}]
+    dict lappend half_segments $half [tree_buffer $scan_enable_segment_buffer scan_enable_segment_${band}_$segment \
       scan_enable_segment_net_${band}_$segment $leaves]
     dict incr tree_counts segment
   }
-  lappend band_inputs [tree_buffer $scan_enable_band_buffer scan_enable_band_$band scan_enable_band_net_$band $segment_inputs]
+  set half_inputs {}
+  dict for {half segments} $half_segments {
+    lappend half_inputs [tree_buffer $scan_enable_band_buffer scan_enable_half_${band}_$half \
+      scan_enable_half_net_${band}_$half $segments]
+    dict incr tree_counts half
+  }
+  lappend band_inputs [tree_buffer $scan_enable_band_buffer scan_enable_band_$band scan_enable_band_net_$band $half_inputs]
   dict incr tree_counts band
 }
 lassign [tree_buffer $scan_enable_root_buffer scan_enable_root scan_enable_root_net $band_inputs] root_input
@@ -347,19 +375,11 @@ foreach inst [$block getInsts] {
   }
 }
 $scan_enable_net setDoNotTouch 1
-puts [format "Scan-enable tree: root, %d band, %d segment and %d leaf buffers; %d clock gates wait for the clock tree" \
-  [dict get $tree_counts band] [dict get $tree_counts segment] [dict get $tree_counts leaf] \
+puts [format "Scan-enable tree: root, %d band, %d half, %d segment and %d leaf buffers; %d clock gates wait for the clock tree" \
+  [dict get $tree_counts band] [dict get $tree_counts half] [dict get $tree_counts segment] [dict get $tree_counts leaf] \
   [expr {[llength [$scan_enable_net getITerms]] - 2}]]
 
-# The late-change strips shaped global placement only: partial blockages
-# over the taps beside the SRAM columns fail the placement check
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
-global_connect
+# Tree buffers legalized beside the placed flops
 detailed_placement
 check_placement
 

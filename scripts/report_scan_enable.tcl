@@ -3,12 +3,14 @@
 # ============================================================================
 
 # The tree is timed without the modes' case analysis on scan_en, which holds
-# the net constant and gives it no slew.
+# the net constant and gives it no slew. The routed slew is held to the limit
+# less the margin that repair on extracted parasitics keeps for the
+# difference between the flow's extraction and sign-off's.
 set ::clock_tree_built 1
 source $::env(FLOW_SETUP)
 
 set slew_limit  [expr {$::env(SLEW_LIMIT_NS) * 1000.0}]
-set slew_margin $repair_slew_margin
+set slew_margin $route_slew_margin
 
 unset_case_analysis [get_ports scan_en]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -32,7 +34,7 @@ set tree_nets {}
 set levels [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^scan_enable_(root|band|segment|leaf)} $name -> level]} {
+  if {[regexp {^scan_enable_(root|band|half|segment|leaf)} $name -> level]} {
     dict incr levels $level
     lappend tree_nets [[$inst findITerm Y] getNet]
   }
@@ -40,11 +42,12 @@ foreach inst [$block getInsts] {
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
 }
-if {[dict size $levels] != 4} {
-  error "scan-enable tree has levels [dict keys $levels], not root, band, segment and leaf"
+if {[dict size $levels] != 5} {
+  error "scan-enable tree has levels [dict keys $levels], not root, band, half, segment and leaf"
 }
 puts "INFO tree                         [dict get $levels root] root, [dict get $levels band] band,\
-[dict get $levels segment] segment and [dict get $levels leaf] leaf buffers, [llength $tree_nets] nets"
+[dict get $levels half] half, [dict get $levels segment] segment and [dict get $levels leaf] leaf buffers,\
+[llength $tree_nets] nets"
 
 # ----------------------------------------------------------------------------
 # Worst slew at a load per corner, and the largest fanout
