@@ -60,6 +60,40 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: [llength $port_buffers]"
 
 # ----------------------------------------------------------------------------
+# Inputs of the lanes' select and lookup kept as nets
+# ----------------------------------------------------------------------------
+
+# A later change joins the requests of the select and the lookup. Repair may
+# rebuild logic across a module's border and leave no net that carries a
+# request, so the short nets into these modules are kept by dont_touch from
+# global placement on, whose timing repair rebuilds logic too. Nets that a
+# flop drives are left free, since stitching rewires flop outputs, and so
+# are nets with many loads, such as the refill flag, which keep their name
+# anyway.
+set kept_inputs 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+    continue
+  }
+  set inside 0
+  set driver_outside 0
+  foreach iterm [$net getITerms] {
+    set in_module [regexp {\.u_(select|lookup)/} [[$iterm getInst] getName]]
+    if {$in_module && ![$iterm isOutputSignal]} {
+      set inside 1
+    }
+    if {!$in_module && [$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      set driver_outside 1
+    }
+  }
+  if {$inside && $driver_outside} {
+    $net setDoNotTouch 1
+    incr kept_inputs
+  }
+}
+puts "Select and lookup inputs kept: $kept_inputs nets"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

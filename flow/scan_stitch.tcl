@@ -259,15 +259,16 @@ detailed_placement
 source [file join [file dirname [info script]] scan_enable.tcl]
 
 # scan_en reaches the SE pin of every scan flop and the test enable of every
-# clock gate, about 15,000 pins. Each chain's band gets a buffer at its
-# centre, which drives a buffer in each half of the band; each of those
-# drives one segment buffer in each of its scan_enable_segments / 2 equal
-# parts of the core's width, and each segment buffer drives leaf buffers of
-# at most scan_enable_leaf_fanout neighbouring loads. A root at the core's
-# centre drives the band buffers. No net of the tree then spans more than
-# half a band's width, or the core's height at the root. With the band
-# buffer driving its four segments straight, the band's net spanned 190 um
-# and read 280 ps of slew at SS (run 09).
+# clock gate, about 15,000 pins. Each chain's band is split into halves, west
+# and east; a buffer at the centre of each half drives one segment buffer in
+# each of its scan_enable_segments / 2 equal parts of the core's width, and
+# each segment buffer drives leaf buffers of at most scan_enable_leaf_fanout
+# neighbouring loads. A column buffer on each side drives that side's 16 half
+# buffers, and a root between the columns, above the keep-out, drives both.
+# No net then crosses the keep-out but the root's, on the upper layers. With
+# a buffer per band at its centre, the bands beside the keep-out had it
+# moved off the keep-out and their nets routed round it (380 um of wire,
+# 300 ps of slew at SS, run 10).
 # The tree is kept by dont_touch: repair sized it against estimated wires
 # before, and routing then left a long branch over the slew limit (run 07).
 # The port buffer's net is kept too, so that the clock gates on it wait
@@ -339,8 +340,8 @@ foreach iterm [$scan_enable_net getITerms] {
 set core_box   [$block getCoreArea]
 set core_left  [$core_box xMin]
 set core_width [expr {[$core_box xMax] - [$core_box xMin]}]
-set band_inputs {}
-set tree_counts [dict create leaf 0 segment 0 half 0 band 0]
+set column_halves [dict create]
+set tree_counts [dict create leaf 0 segment 0 half 0 column 0]
 dict for {band loads} $band_loads {
   set segment_leaves [dict create]
   foreach group [leaf_groups $loads $scan_enable_leaf_fanout [expr {round($scan_enable_leaf_span * $dbu)}]] {
@@ -357,16 +358,19 @@ dict for {band loads} $band_loads {
       scan_enable_segment_net_${band}_$segment $leaves]
     dict incr tree_counts segment
   }
-  set half_inputs {}
   dict for {half segments} $half_segments {
-    lappend half_inputs [tree_buffer $scan_enable_band_buffer scan_enable_half_${band}_$half \
+    dict lappend column_halves $half [tree_buffer $scan_enable_half_buffer scan_enable_half_${band}_$half \
       scan_enable_half_net_${band}_$half $segments]
     dict incr tree_counts half
   }
-  lappend band_inputs [tree_buffer $scan_enable_band_buffer scan_enable_band_$band scan_enable_band_net_$band $half_inputs]
-  dict incr tree_counts band
 }
-lassign [tree_buffer $scan_enable_root_buffer scan_enable_root scan_enable_root_net $band_inputs] root_input
+set column_inputs {}
+dict for {column halves} $column_halves {
+  lappend column_inputs [tree_buffer $scan_enable_column_buffer scan_enable_column_$column \
+    scan_enable_column_net_$column $halves]
+  dict incr tree_counts column
+}
+lassign [tree_buffer $scan_enable_root_buffer scan_enable_root scan_enable_root_net $column_inputs] root_input
 $root_input connect $scan_enable_net
 foreach inst [$block getInsts] {
   if {[string match scan_enable_* [$inst getName]]} {
@@ -375,8 +379,8 @@ foreach inst [$block getInsts] {
   }
 }
 $scan_enable_net setDoNotTouch 1
-puts [format "Scan-enable tree: root, %d band, %d half, %d segment and %d leaf buffers; %d clock gates wait for the clock tree" \
-  [dict get $tree_counts band] [dict get $tree_counts half] [dict get $tree_counts segment] [dict get $tree_counts leaf] \
+puts [format "Scan-enable tree: root, %d column, %d half, %d segment and %d leaf buffers; %d clock gates wait for the clock tree" \
+  [dict get $tree_counts column] [dict get $tree_counts half] [dict get $tree_counts segment] [dict get $tree_counts leaf] \
   [expr {[llength [$scan_enable_net getITerms]] - 2}]]
 
 # Tree buffers legalized beside the placed flops

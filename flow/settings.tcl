@@ -100,15 +100,16 @@ set tap_distance        25
 set scan_chain_count    16
 set scan_lockup_master  DLLx1_ASAP7_75t_L
 
-# Scan-enable tree: root, a buffer per chain band, one per half band, a
-# segment buffer per eighth of the band's width, and leaves of at most 24
+# Scan-enable tree: root, a column buffer per side, a buffer per half band,
+# a segment buffer per eighth of the band's width, and leaves of at most 24
 # loads (about 6 um of a band at the flops' spread) within 10 um of each other
 set scan_enable_segments       8
 set scan_enable_leaf_fanout    24
 set scan_enable_leaf_span      10.0
 set scan_enable_leaf_buffer    BUFx4_ASAP7_75t_L
 set scan_enable_segment_buffer BUFx8_ASAP7_75t_L
-set scan_enable_band_buffer    BUFx12f_ASAP7_75t_L
+set scan_enable_half_buffer    BUFx12f_ASAP7_75t_L
+set scan_enable_column_buffer  BUFx12f_ASAP7_75t_L
 set scan_enable_root_buffer    BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------

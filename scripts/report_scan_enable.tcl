@@ -34,7 +34,7 @@ set tree_nets {}
 set levels [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^scan_enable_(root|band|half|segment|leaf)} $name -> level]} {
+  if {[regexp {^scan_enable_(root|column|half|segment|leaf)} $name -> level]} {
     dict incr levels $level
     lappend tree_nets [[$inst findITerm Y] getNet]
   }
@@ -43,9 +43,9 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
 }
 if {[dict size $levels] != 5} {
-  error "scan-enable tree has levels [dict keys $levels], not root, band, half, segment and leaf"
+  error "scan-enable tree has levels [dict keys $levels], not root, column, half, segment and leaf"
 }
-puts "INFO tree                         [dict get $levels root] root, [dict get $levels band] band,\
+puts "INFO tree                         [dict get $levels root] root, [dict get $levels column] column,\
 [dict get $levels half] half, [dict get $levels segment] segment and [dict get $levels leaf] leaf buffers,\
 [llength $tree_nets] nets"
 
