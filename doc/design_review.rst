@@ -95,8 +95,9 @@ shows it, with its result.
      - Candidates and dependence matrix computed in S1, fixed-depth conflict
        matrix in S2 (16 to 18 levels), registered hold with a holding
        register.
-     - Placed and routed timing at SS (runs 05 and 06)
-     - Pass: sign-off setup slack met in both modes at every corner, run 06
+     - Placed and routed timing at SS (runs 05 and 09)
+     - Pass: sign-off setup slack met in both modes at every corner, run 09;
+       worst steering path +62.8 ps at SS
    * - DR-9
      - A result arrives 680 ps into its cycle and its consumer needs the
        operand in the next cycle. Two registers between ``res_*`` and
@@ -105,9 +106,9 @@ shows it, with its result.
      - Exactly one register, in the queue above the keep-out, with the mask
        read before it.
      - ``+test=review``; placed timing of ``res_*`` into the queue (run 02,
-       then run 06)
-     - Pass after the fix of run 02 (mask read one cycle ahead); run 06
-       timing met
+       then run 09)
+     - Pass after the fix of run 02 (mask read one cycle ahead); run 09
+       timing met, ``res_*`` into the queue +116.6 ps at SS
    * - DR-10
      - The AXI4-Lite, flush and scan logic and the keep-out leave cluster 0
        about 75 um wide. Its lane area fills to about 80%, its south pins
@@ -117,8 +118,10 @@ shows it, with its result.
        comparators, arbiters and issue registers beside the SRAMs. A 60%
        density ceiling per region. South pins on two vertical layers.
      - Floorplan check of region densities on the placed design
-     - Open: cluster 1 lanes 60.3% and north east 60.2% against about 60%
-       (commit 3fd2d07)
+     - Open: the south band is 59.0% (69.0% in run 07), but cluster 0 lanes
+       61.7%, cluster 1 lanes 61.1%, north east 60.7% and north west 60.0%
+       (run 08). The seven regions average 60.3% with the late-change strips
+       kept, so the ceiling cannot hold in all of them
    * - DR-11
      - A multiply on a lane wakes its consumers four cycles before its
        result, and an add is selected on the same lane in the next cycle.
@@ -138,8 +141,8 @@ shows it, with its result.
        added to setup and hold uncertainty between ``clk`` and ``axi_clk`` in
        both directions, and made a chip integration requirement.
      - Constraints (20 ps added between the clocks) and the sign-off timing
-       of run 06
-     - Pass: hold and setup met between the clocks, run 06
+       of run 09
+     - Pass: hold and setup met between the clocks, run 09
    * - DR-13
      - The two resets are released through different synchronizers, a cycle
        or more apart. Credits returned just after the unit's reset are lost
@@ -157,7 +160,8 @@ Two further points were noted without being ranked as faults. At
 sustained workload run (``+test=workload``) shows that dispatch still holds
 four micro-ops a cycle (``dispatch_per_kcycle`` 4000, commit f7548fd).
 ``wake_*`` into its register has little margin and must stay LVT with the
-register at the pin; the sign-off timing of run 06 meets it.
+register at the pin; the sign-off timing of run 09 meets it (+44.1 ps at SS,
+the worst setup path of the block).
 
 The review items were entered here as the runs were made. The interface's
 cycle rules that the bench checks are those of the Helvellyn-ISU interface,

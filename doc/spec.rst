@@ -290,7 +290,7 @@ at first synthesis to the value that comes nearest to 50,000 cells.
    * - ``STRANDS``
      - 2 (92,068 cells at 4, 84,300 at 3)
    * - Cells at that value
-     - 78,189 after synthesis, 16 SRAM macros
+     - 77,956 after synthesis of the frozen RTL, 16 SRAM macros among them
    * - Strands in the unit
      - 8 x ``STRANDS``
    * - Head and next flip-flops per lane
@@ -480,6 +480,44 @@ The outline is fixed at RTL freeze, from the cell area of the synthesized
 netlist with ``STRANDS`` = 2 (11,085 um\ :sup:`2` of cells and 3,745
 um\ :sup:`2` of macros at 50%), and does not change for the late change.
 The first estimate assumed 50,000 cells, so the frozen outline is larger.
+
+**Planned size.** The planned size is corrected to the count of the frozen
+RTL's synthesis, 77,956 cells at ``STRANDS`` = 2 (run 08), against the first
+estimate of about 50,000. The estimate counted the strands, arbiters and
+queues, but not the 128-bit micro-op carried in flip-flops through dispatch
+and steering, nor the fan-out buffers of those wide registers. Neither is
+padded nor cut. The table below gives both counts by kind of cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Cells
+     - Synthesis
+     - What they are
+   * - Flip-flops
+     - 14,202
+     - dispatch input register and 24-entry buffer 3,666, steering stages,
+       holding register and W registers 3,516, lanes 8 x 493, queues
+       2 x 1,072, in-flight vectors 392, scoreboards 2 x 160, AXI4-Lite 61
+   * - Clock gates
+     - 670
+     - per buffer entry group, strand, lane, table row group and stage
+   * - Logic
+     - 49,127
+     - selects, compares, muxes of the buffer and steering, queue masks
+   * - Buffers and inverters
+     - 13,939
+     - fan-out of the wide registers' enables and selects
+   * - Ties
+     - 2
+     -
+   * - SRAM macros
+     - 16
+     - two per lane
+   * - Total
+     - 77,956
+     - against about 50,000 first estimated
 
 The block is laid out along its data flow, from rename at the north edge to the
 execution units at the south edge.
@@ -726,9 +764,135 @@ for a wake-up whose tag is squashed, because its result still arrives.
 the other cluster only through its lane's lookup, which a refill takes first.
 A lane that issues from other strands with refills every cycle never gives the
 lookup to that head, so younger heads of the lane can pass it without end. The
-design is frozen with this behaviour. A later change, placed in the strips
-beside the lane SRAMs, counts the passes and blocks younger heads of the lane
-once a head has been passed 16 times.
+design is frozen with this behaviour.
+
+**Pass bound (late change).** The late change bounds the passes of a head. It
+is an ECO in the late-change strips beside the lane SRAMs (section 9): the
+outline, the pins and the macros are kept, and at least 97% of the standard
+cells stay where they are. A head is passed in a cycle in which it is a valid
+head with a source not yet ready and a younger head of its lane is selected.
+The bound is 16 passes. Passes are counted from the cycle in which the entry
+becomes a waiting head, whatever source it waits on, because the lane cannot
+tell when a tag of the other cluster is ready. A head that enters ready is
+never counted. Each lane adds the registers below, clocked by the lane clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Register
+     - Bits
+     - Next state
+   * - Pass count, one per strand
+     - 5
+     - 0 at the core reset, at a flush, when the strand's head is selected
+       and while the strand has no head, so a new head starts at 0.
+       Otherwise one more in each cycle in which the head is passed, up to
+       the bound, where it stays. Bit 4 is 1 when the head is at the bound.
+   * - Block mask
+     - ``STRANDS``
+     - Bit s is 1 when head s is younger than a head at the bound. Loaded at
+       every edge from the next state of the pass counts and of the age
+       order (the inputs of the age matrix), so it is 0 after a flush and
+       the core reset.
+   * - Lookup turn
+     - 1
+     - 1 when the head that holds the block takes the next lookup that no
+       refill takes. Set when a block begins, inverted in each cycle of a
+       block in which no refill arrives, 0 while no head is at the bound.
+
+A head at the bound holds the block, and of two heads of one lane at the bound
+the older holds it. The younger is then masked itself, and its count stays,
+because every head that could pass it is masked too. In the age select each
+strand's request goes through one AND with the inverted mask bit, so no head
+younger than the holding head is selected until the holding head is. Older
+heads are still selected. Because the mask is loaded from next-state values, it
+applies from the cycle after the pass that reaches the bound, and a head that
+enters a strand during the block is compared with the holding head at the edge
+at which it enters. The table gives the cycles of a block whose last pass is in
+cycle p and whose holding head is selected in cycle s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - p
+     - A younger head is selected and the holding head is passed for the last
+       time. At the end of p its count reaches the bound and the mask is
+       loaded.
+   * - p+1
+     - No head younger than the holding head is selected. A refill due from
+       the select of p takes the lookup. Otherwise the holding head takes it.
+   * - p+2 on
+     - Lookups that no refill takes alternate between the holding head and
+       the oldest waiting head, the holding head first.
+   * - s
+     - The holding head is selected. At the end of s its count is cleared and
+       the mask keeps only the heads younger than another head at the bound.
+       It is on ``iss_*`` in s+2.
+   * - s+1
+     - Heads younger than it may be selected again, unless they are younger
+       than another head at the bound.
+
+**Pass bound: lookup during a block.** A refill keeps the lookup, also the
+refill already in R when a block begins, because the refilled entry gets its
+scoreboard bits only through that lookup. The lookups that no refill takes
+alternate as the table gives. When no head older than the holding head waits,
+the holding head is the oldest waiting head and takes each of them. In the
+holding head's turn, the heads older than it are taken out of the lookup choice
+by one AND per head, fed from the turn, mask and count registers. The turn
+moves only in cycles without a refill, so the holding head gets a lookup within
+two such cycles. No deadlock follows. During a block a refill arrives only in
+cycle p+1 or in the cycle after a head older than the holding head is selected,
+and only micro-ops already in the lane are older than it, so refills cannot
+take every cycle. The holding head does not take the lookup ahead of an older
+waiting head in every cycle, because its operand can depend, through the other
+cluster, on that older head, which learns of its own remote tag only through
+this lookup.
+
+**Pass bound: long wait.** A head at the bound whose operand comes hundreds of
+cycles later stalls the younger heads of its lane until it issues, by design.
+The core sees fewer issues on that lane, only from heads older than the holding
+head. Steering does not see the block: it goes on placing into the lane's
+strands until they are full, credits return as micro-ops leave the dispatch
+buffer, and when no micro-op can be placed the buffer fills and dispatch waits
+until the head issues. The other lanes issue as usual.
+
+**Pass bound: flush, lane disable, reset and squash.** A flush clears the
+counts, the mask and the turn at the edge at which it clears the strands, the
+end of f+2. A lane disable clears nothing: the lane issues what it holds, with
+its counts and block, and when it is empty its counts and mask are already 0,
+before its clock gate closes. The core reset clears them. No head in a strand
+has a squashed destination: a tag is squashed only while it is in flight, after
+its micro-op has issued and left its strand, the strands are cleared at the
+edge that squashes, and steering holds a new micro-op whose destination is
+still squashed. A squashed micro-op is not dropped, only its late result and
+wake-up are, so the count needs no squash input. No head waits on a squashed
+tag either, since after a flush every source not produced by a micro-op
+received after it counts as ready.
+
+**Pass bound: timing.** The change adds no stage. The mask is a register and
+enters the age select through one AND, and the lookup choice gains one AND
+input, also from registers. Tag select, broadcast, compare and age select stay
+in one cycle, so a dependent single-cycle micro-op in the same cluster is still
+selected in the cycle after its producer. The counts and the next state of the
+mask and turn hang after the select on the grants, the waiting bits and the
+inputs of the age matrix, and end at their own registers. Each tap on a net of
+the loop adds one buffer input. The result-port reservation holds, because the
+mask only removes requests. The 8-cycle bound of the Helvellyn-ISU interface,
+section "Issue timing", holds: nothing changes between ``disp_*`` and the
+select, and in a lane with no head at the bound the mask is 0, so a ready
+micro-op entering an empty strand is selected as in the frozen design. A head
+at the bound counts as a contending head.
+
+**Pass bound: cost.** Each lane adds 6 x ``STRANDS`` + 1 flip-flops: 13
+with about 55 gates at ``STRANDS`` = 2, and 25 with about 140 gates at
+``STRANDS`` = 4, the figure the strips are sized for. At ``STRANDS`` = 2 the
+eight lanes add about 550 cells, and each lane's cells take about
+10 um\ :sup:`2` of the 50 um\ :sup:`2` its strip allows at 30%. A test of the
+case starves on the frozen design and passes after the change.
 
 
 12. Risks
@@ -764,9 +928,11 @@ mitigation.
        conflict matrix in S2.
    * - 5
      - Cell count against about 50,000.
-     - ``STRANDS`` = 2, the smallest accepted value, still gives 78,189
-       cells; the 128-bit micro-op carried through the buffer, both steering
-       stages and the W registers takes most of the registers. Open.
+     - ``STRANDS`` = 2, the smallest accepted value, gives 77,956 cells.
+       The planned size is corrected to that count (section 9), with the
+       cause: the 128-bit micro-op carried through the buffer, both steering
+       stages and the W registers, and the fan-out buffers of those
+       registers.
    * - 6
      - Hold between the ``clk`` and ``axi_clk`` trees and into the SRAMs.
      - Balanced trees, 20 ps port arrival difference in the constraints,

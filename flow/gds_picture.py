@@ -4,7 +4,9 @@
 
 # Run by klayout -zz -r with the variables gds_file, macro_lef, macro_name,
 # picture_file, width and window (empty for the whole die, else x0 y0 x1 y1
-# in microns) given by -rd.
+# in microns) given by -rd; marks, if given, names a file of points in
+# microns (x y a line) that are drawn as red squares, such as a change's
+# new cells.
 
 import re
 
@@ -46,6 +48,15 @@ if macro is None:
     raise RuntimeError(f"No cell {macro_name} in {gds_file}")
 outline = layout.layer(236, 0)
 macro.shapes(outline).insert(pya.DBox(0, 0, float(size.group(1)), float(size.group(2))))
+
+# Marks in the picture's copy only, 1.5 um squares around each point
+if "marks" in globals() and marks:
+    mark_layer = layout.layer(237, 0)
+    with open(marks) as points:
+        for line in points:
+            x, y = (float(value) for value in line.split())
+            layout.top_cell().shapes(mark_layer).insert(pya.DBox(x - 0.75, y - 0.75, x + 0.75, y + 0.75))
+    layers.append(("237/0", "marks", 0xe00000, 0xe00000, 0))
 
 view.clear_layers()
 for source, name, frame, fill, pattern in layers:

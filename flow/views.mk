@@ -6,7 +6,7 @@ VIEW_DIR     ?= build/views
 VIEW_INPUT   ?= build/pnr/final.odb
 VIEW_CORNERS := SS TT FF
 
-$(VIEW_DIR)/helvellyn_isu.spef $(VIEW_DIR)/helvellyn_isu.lef $(VIEW_DIR)/helvellyn_isu.v &: \
+$(VIEW_DIR)/helvellyn_isu.spef $(VIEW_DIR)/helvellyn_isu.lef $(VIEW_DIR)/helvellyn_isu.v $(VIEW_DIR)/helvellyn_isu.pins &: \
     $(VIEW_INPUT) flow/views.tcl flow/settings.tcl
 	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
 	mkdir -p $(VIEW_DIR)
@@ -28,6 +28,6 @@ $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 .PHONY: views
-views: $(VIEW_DIR)/helvellyn_isu.spef $(VIEW_DIR)/helvellyn_isu.lef $(VIEW_DIR)/helvellyn_isu.v \
+views: $(VIEW_DIR)/helvellyn_isu.spef $(VIEW_DIR)/helvellyn_isu.lef $(VIEW_DIR)/helvellyn_isu.v $(VIEW_DIR)/helvellyn_isu.pins \
        $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/helvellyn_isu_$(corner).lib) \
        $(VIEW_DIR)/helvellyn_isu.gds $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
