@@ -629,11 +629,14 @@ consumer lanes in the other cluster.
      - A consumer whose producer is in its own cluster sets no mask bit.
 
 
-10. Starvation of a head waiting on a remote tag
+10. Pass bound of a head waiting on a remote tag
 ================================================
 
 A head learns of a tag from the other cluster only through its lane's lookup.
-This gives a documented starvation in the design as frozen.
+This gives a documented starvation in the design as frozen (rules H1 to H3),
+which the late change bounds (rules H4 to H9). The cycles of the pass count,
+the block and the lookups are given in the Helvellyn-ISU specification,
+section 11, "Special cases".
 
 .. list-table::
    :header-rows: 1
@@ -644,24 +647,56 @@ This gives a documented starvation in the design as frozen.
    * - H1
      - Each lane has one scoreboard lookup per cycle. It goes to the refill
        of a strand when one is due, otherwise to the oldest head of the lane
-       that has a source not yet known to be ready.
+       that has a source not yet known to be ready. With the change this
+       holds outside a block (rule H7).
    * - H2
      - A refill is due in the cycle after the lane selects from a strand that
        still holds an entry beyond its head and the entry behind it (an entry
        being written counts).
    * - H3
-     - A head waiting only on a tag from the other cluster is passed (a
-       younger head of its lane issues) for as long as the lane issues from
-       other strands with refills every cycle. It can wait without end.
+     - In the design as frozen, a head waiting only on a tag from the other
+       cluster is passed (a younger head of its lane issues) for as long as
+       the lane issues from other strands with refills every cycle. It can
+       wait without end.
    * - H4
-     - A later change bounds this. Once the waiting head has been passed 16
-       times, younger heads of its lane are not selected until it issues.
-       After the change, at most 16 younger micro-ops of the same lane are
-       on ``iss_*`` between the cycle in which the head could first issue by
-       rule T3 or T5 and the cycle in which it issues.
+     - A head is passed in a cycle in which it has a source not yet known to
+       be ready and a younger micro-op of its lane is selected. With the
+       change, passes are counted from the cycle in which the micro-op
+       becomes a head, whatever source it waits on.
+   * - H5
+     - With the change, a head is passed at most 16 times (the bound). At the
+       ports: for a micro-op that is a head two cycles before the cycle in
+       which it could first issue by rule T3 or T5, at most that many younger
+       micro-ops of its lane are on ``iss_*`` from that cycle until the cycle
+       in which it issues. A younger multi-cycle micro-op selected after the
+       head's sources are known to be ready, in a cycle in which rule T8 keeps
+       the head, a single-cycle micro-op, from being selected, is not a pass.
+   * - H6
+     - After the pass that reaches the bound, no younger micro-op of the
+       head's lane is selected until the head is (the block). Older heads of
+       the lane still are. Of two heads of one lane at the bound, the older
+       holds the block. In rules T1 to T5, a micro-op younger than a head at
+       the bound of its lane is contended.
+   * - H7
+     - During a block a due refill still takes the lookup. The other lookups
+       alternate between the head at the bound and the oldest head that has a
+       source not yet known to be ready, the head at the bound first. They
+       all go to the head at the bound when no older head waits.
+   * - H8
+     - A head at the bound whose operand comes late stalls the younger
+       micro-ops of its lane until it issues, and the lane issues only heads
+       older than it meanwhile. Steering goes on placing micro-ops into the
+       lane until its strands are full (P2, P5), credits are returned as
+       micro-ops leave the buffer (D4), and when none can be placed
+       ``cred_return`` stays 0 (P8) until the head issues.
+   * - H9
+     - A flush clears the pass counts and the block at the end of cycle f+2,
+       with the strands. A lane disable does not: a disabled lane issues what
+       it holds, its block included (LE3). The core reset clears them (R6).
+       Rules T8 and T9 hold unchanged.
 
 A test of this case starves on the design as frozen and passes after the
-change.
+change. It checks rule H5 at the ports.
 
 
 11. Flush
@@ -948,6 +983,12 @@ resource in one cycle, or states that the order is free.
        next cycle, since the producer is then the last entry of its strand.
    * - Two ready heads in one lane
      - The older by ROB index is selected (T7). The younger waits.
+   * - Ready head younger than a head at the bound
+     - It waits until the head at the bound is selected. Older heads are
+       still selected (H6).
+   * - Refill and a head at the bound on the one lookup
+     - The refill takes it. The head at the bound takes the next lookup that
+       no refill takes (H7).
    * - Append and refill of one tag-SRAM word
      - When a strand's refill reads the word that is being written at the same
        edge, the refill takes the data being written. Every micro-op is issued
