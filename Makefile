@@ -87,10 +87,14 @@ ci:
 # ------------------------------------------------------------------------------
 
 OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan check-scan-enable scan-shift reset-x
+ECO_CHECKS := test-eco-frozen check-eco-frozen eco-check-scan eco-scan-shift
 
-signoff: finish views
+# The frozen block (base) and its late change (eco), whose views are handed
+# off; the own checks run after both, and a failed one fails the target
+signoff: finish eco-finish eco-views eco-picture
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
-	$(MAKE) -k $(OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --out $(BUILD)/signoff_eco
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_*

@@ -155,6 +155,95 @@ shows it, with its result.
        reset releases)
      - Pass, run of commit f7548fd
 
+The late change was reviewed in the same way, from the requirements and the
+plan of the change alone, before its RTL was built into the layout. DR-14
+to DR-20 are its findings. The bench cases PB-0 to PB-10 are those of
+``+test=review +bound`` in the late change's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - Result
+   * - DR-14
+     - Masked consumers could hold every entry of an inter-cluster queue that
+       the holding head's producer needs, if entries were freed only at the
+       consumers' issue and a producer needed a free entry to issue.
+     - High, if either rule held
+     - None needed. The queues are eight fixed-latency forwarding slots with
+       one register between ``res_*`` and ``fwd_*`` (DR-3, DR-9). A result
+       leaves in the next cycle whatever its consumers do, and no producer
+       waits on a slot.
+     - Every bench run (the model checks each forwarded operand's cycle);
+       PB-1 (operand 300 cycles late, a lane-1 chain issuing meanwhile)
+     - No fault in this design; PB-1 passes
+   * - DR-15
+     - The two AND gates of a lane, on the select's and the lookup's
+       requests, placed in the strip 56 um from the select add a round trip
+       of wire to the wake-up and select loop.
+     - High
+     - The ECO places each AND gate at the select or lookup that it feeds;
+       only registers and next-state logic stand in the strip.
+     - ECO run 10: loop slack before and after, placement picture
+     - See run 10
+   * - DR-16
+     - The mask's next state starts at the grant, the end of the loop, and
+       runs about eight levels more; the plan's timing argument compared it
+       the wrong way.
+     - Medium
+     - No change to the RTL. The mask registers and the gates of their next
+       state stand beside the heads, not in the strip. With them in the strip
+       the first ECO layout missed setup on the mask register by 26 ps at SS
+       (flow extraction); beside the heads it met with +45 ps.
+     - ECO run 10 timing at SS
+     - See run 10
+   * - DR-17
+     - At ``STRANDS`` = 3 or 4, three younger strands of pipelined
+       multi-cycle micro-ops can reserve the result port every cycle. A
+       ready single-cycle head is then never selected and, not waiting,
+       never counted.
+     - Medium
+     - None at the built ``STRANDS`` = 2, where one younger strand cannot
+       reserve every cycle. For 3 or 4 strands, counting the passes of every
+       valid head is the fix; it is not built.
+     - Reasoning; no bench case at 4 strands for it
+     - Open for ``STRANDS`` of 3 or more
+   * - DR-18
+     - The starvation test counts passes only from the cycle the head could
+       first issue, so a bound of 17 or 20 would pass it.
+     - Medium
+     - Exact-count cases: 16 passes on each lane, head in either strand; the
+       model checks at most 16 at every issue, in every run.
+     - PB-0, the model's check; by hand, a bound of 15 fails the PB cases and
+       a mask that never loads fails six runs
+     - Pass, eco bench of commit ecab165
+   * - DR-19
+     - No bound is stated for the stall once the operand has arrived, so a
+       bench cannot check that the block ends.
+     - Low
+     - Rule H10 of the interface: at ``STRANDS`` = 2 the head at the bound
+       issues 5 cycles after the later of its wake-up and its last pass.
+     - PB-2 (operand offsets -3 to +2 around the last pass)
+     - Pass, eco bench of commit ecab165
+   * - DR-20
+     - Steering goes on placing new work into a blocked lane's empty
+       strands, where it waits for the block even when other lanes are free.
+     - Low
+     - None in the logic; stated in rule H10.
+     - PB-1 shows the stall and another lane's progress; no workload run
+       measures dispatch with long waits
+     - Open: not measured
+
+At ``STRANDS`` = 2 the holding head is always the oldest head of its lane,
+so the lookup turn has no effect there; the mutant that removes the turn's
+reset survives for that reason and is listed. PB-9 and PB-10 show the turn
+at four strands.
+
 Two further points were noted without being ranked as faults. At
 ``STRANDS`` = 2 a strand is reused about four cycles after it is chosen. The
 sustained workload run (``+test=workload``) shows that dispatch still holds

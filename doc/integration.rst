@@ -26,6 +26,31 @@ clocks in both directions, so a larger difference breaks the ``LANE_EN`` and
 In scan shift both clock ports carry the tester clock at 10 ns from one source,
 and ``scan_en`` is 1.
 
+The table gives the mean clock insertion delay from each clock port to the
+registers of the port paths, per corner, as sign-off measured it on the
+frozen block (run 09). The core's clock tree must balance against these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - SS, 0.63 V, 100 C
+     - TT
+     - FF
+   * - ``clk``
+     - 283.6 ps
+     - 210.1 ps
+     - 169.9 ps
+   * - ``axi_clk``
+     - 286.2 ps
+     - 207.1 ps
+     - 161.3 ps
+
+The registers on port paths lie within 20.2 ps of the mean for ``clk`` and
+4.7 ps for ``axi_clk`` at SS. The late change adds registers only inside the
+lanes, on existing leaves of the ``clk`` tree.
+
 
 2. Resets and credit start
 ==========================
@@ -130,6 +155,9 @@ the pin placer and are read from the block's LEF.
      - four equal slices east of the keep-out, west to east
      - Lanes 4, 5, 6, 7, with forwarding slots 0, 1, 2 and 3.
 
+The full pin list, with each pin's edge, layer and centre, is the committed
+file ``views/helvellyn_isu.pins``, generated from the routed database.
+
 Forwarding slot s carries lane s's results into the other cluster, so it
 leaves under the lanes that consume it, slot s under lane s+4 for slots 0 to 3
 and under lane s-4 for slots 4 to 7. Vertical pins are on M3 and M5 and
@@ -147,17 +175,37 @@ power-management team's droop and thermal sensor. It holds no cells and no M1
 to M4 shapes. The block's M5 to M9 power straps pass over it.
 
 Supply pins are on M9. The block holds its static IR drop to 3% per rail,
-measured from its own M9 pins with 1.2 mW per SRAM as an estimate. The drop of
-the core's grid down to those pins adds to it and must be budgeted by the core.
+measured from its own M9 pins with 1.2 mW per SRAM as an estimate: 2.69% on
+VDD and 2.47% on VSS with ideal supplies at its 12 pin shapes per rail (run
+09, an estimate, since the SRAM's power is the estimate above). The drop of
+the core's grid down to those pins adds to it, so the core must budget its
+own drop against the 3% less the block's.
 
+The keep-out holds no cell and no M1 to M4 shape. Wires on M5 to M7 and the
+M8 and M9 straps may pass over it, the block's own and the core's.
 
-8. Views handed over
+8. Hold at the ports
 ====================
 
-The repository's Makefile builds the views below from a clean checkout. The
-late change keeps the outline, pins and macros, so its abstract is the same as
-the frozen block's, and its netlist, parasitics, timing model and layout are
-handed over again.
+The block's hold slack at its ports at FF, from sign-off's timing of the
+frozen block (run 09), is what the core's timing must keep. The worst input
+port is ``s_axi_wdata[2]`` at +7.0 ps into ``LANE_EN``, and the worst
+functional output is ``iss_uop[26]`` at +37.2 ps, with the 8 ps hold
+uncertainty already taken. The timing models carry these arcs.
+
+
+9. Views handed over
+====================
+
+The repository's Makefile builds the views below from a clean checkout with
+``make eco-views``, from the late change's routed database. The late change
+keeps the outline, pins and macros, so its abstract is the frozen block's.
+The abstract, the three timing models and the pin order are committed in
+``views/``, and sign-off's ``rebuilt`` check shows them equal to the ones just
+built. Each timing model is written in a session of its own, with only that
+corner's libraries loaded and from the ``func`` constraints without their
+driving cells, which the model would otherwise count into every arc. The kit
+has one set of extraction rules, so one SPEF serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +218,8 @@ handed over again.
    * - LEF
      - Abstract with the outline, pins, keep-out and routing obstructions.
    * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF).
+     - Timing models at the slow (SS, 0.63 V, 100 C), typical (TT) and fast
+       (FF) corners.
    * - Netlist
      - Routed gate-level netlist with the scan chains.
    * - SPEF

@@ -694,6 +694,13 @@ section 11, "Special cases".
        with the strands. A lane disable does not: a disabled lane issues what
        it holds, its block included (LE3). The core reset clears them (R6).
        Rules T8 and T9 hold unchanged.
+   * - H10
+     - At ``STRANDS`` = 2 the head at the bound is the oldest head of its lane
+       and takes every lookup that no refill takes. It issues 5 cycles after
+       the later of its operand's wake-up and the pass that reached the
+       bound, one cycle more for each cycle that rule T8 reserves. Steering
+       places micro-ops into the empty strands of a blocked lane as into any
+       other lane's, and they wait for the head.
 
 A test of this case starves on the design as frozen and passes after the
 change. It checks rule H5 at the ports.

@@ -85,3 +85,11 @@ eco-check-scan: $(ECO_PNR_DIR)/final.odb $(ECO_PLACED_DB)
 eco-scan-shift: $(ECO_PNR_DIR)/final.v $(ECO_PLACED_DB)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_CHAINS=$(ECO_PNR_DIR)/12_eco.chains \
 	  SCAN_DIR=$(ECO_PNR_DIR)/scan_shift
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the changed block
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-views
+eco-views: $(ECO_PLACED_DB)
+	$(MAKE) PNR_DIR=$(ECO_PNR_DIR) ECO_REPAIR_INPUT=$(ECO_PLACED_DB) VIEW_INPUT=$(ECO_PNR_DIR)/final.odb views

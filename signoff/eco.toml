@@ -24,3 +24,17 @@ reason = "the late change keeps the frozen block's outline, pins and pin order"
 patch = "tests/faults/pass_bound_removed.patch"
 build = "make eco-src"
 fails = "bench"
+
+# Hand-off views of the changed block, committed, against those that make
+# eco-views has just built
+[[rebuilt]]
+committed = "views/helvellyn_isu.lef"
+built = "build/views/helvellyn_isu.lef"
+
+[[rebuilt]]
+committed = "views/helvellyn_isu_*.lib"
+built = "build/views/helvellyn_isu_*.lib"
+
+[[rebuilt]]
+committed = "views/helvellyn_isu.pins"
+built = "build/views/helvellyn_isu.pins"
