@@ -92,16 +92,17 @@ proc eco_tree {net inverted} {
   return $nets
 }
 
-# Net nearest to a point that carries a register's value: a true one from
-# its tree, else an inverter behind the nearest inverted one
-proc eco_true_net {register x y name} {
+# Net nearest to a point that carries a register's value, or with
+# complement set its complement: one of that polarity from its tree, else an
+# inverter behind the nearest one of the other
+proc eco_true_net {register x y name {complement 0}} {
   set best ""
   set best_distance 1e18
   foreach entry [eco_tree [[$register findITerm QN] getNet] 1] {
     lassign $entry net inverted
     foreach iterm [$net getITerms] {
       lassign [eco_centre [$iterm getInst]] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y) + ($inverted ? 20000 : 0)}]
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y) + ($inverted != $complement ? 20000 : 0)}]
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $entry
@@ -109,7 +110,7 @@ proc eco_true_net {register x y name} {
     }
   }
   lassign $best net inverted
-  if {!$inverted} {
+  if {$inverted == $complement} {
     return $net
   }
   set inverter [eco_new_cell $::eco_inv ${name}_inverter]
@@ -161,7 +162,8 @@ foreach lane $eco_lanes {
   # Nets for the pass bound's ports
   set port_nets [dict create]
   dict set port_nets lane_clk 0 [[$age_register findITerm CLK] getNet]
-  dict set port_nets reset 0 [eco_true_net $eco_reset_register $lane_x $lane_y $path.eco_reset]
+  # The core reset is the complement of its synchronizer's second stage
+  dict set port_nets reset 0 [eco_true_net $eco_reset_register $lane_x $lane_y $path.eco_reset 1]
   dict set port_nets flush 0 [eco_true_net [eco_register "u_flush.flush_cluster\[$cluster\]\$_SDFF_PP0_"] \
     $lane_x $lane_y $path.eco_flush]
   set older_next [[$age_register findITerm D] getNet]
