@@ -23,6 +23,10 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 06    3b599fc / working      routed         --        --        --       --        --     --        
       copy (2)
 07    3b599fc / 60765d3      routed         +23.7     0         +5.3     0         0      18,028 um2
+08    3b599fc / 799e4ad      routed         +44.8     0         +7.3     0         0      18,123 um2
+09    3b599fc / 799e4ad      routed (same layout as run 08)
+10    ecab165 / ecab165      ECO routed     +45.0     0         +1.6     0         0      18,197 um2
+11    823b288 / 823b288      ECO routed     +39.4     0         +5.1     0         0      18,197 um2
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -31,5 +35,8 @@ holds, and its flow figures were overwritten, so only its sign-off verdicts
 are recorded.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
-no layout figures. The sign-off verdicts of runs 05 to 07 are in their
-records and in ``signoff.csv``, which ``signoff run --record`` writes.
+no layout figures. The sign-off verdicts of runs 05 to 11 are in their
+records and in ``signoff.csv``, which ``signoff run --record`` writes. The
+RTL of runs 10 and 11 is the late change (``eco/``) on the frozen RTL of
+commit 3b599fc; their commit is that of the change's sources and flow. Run
+10 was stopped once its equivalence check had failed.

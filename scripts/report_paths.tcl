@@ -28,7 +28,7 @@ read_spef $::env(SPEF_FILE)
 report_checks -path_delay $::env(CHECK) -group_path_count $::env(COUNT) -endpoint_path_count 1 \
   -format full_clock_expanded -digits 1
 set classes [list \
-  loop  [list -to [get_pins -quiet {*u_lane.read_valid*/D *u_lane.read_strand*/D *u_strand.head_ready*/D}]] \
+  loop  [list -to [get_pins -quiet {*u_lane.read_valid*/D *u_lane.read_strand*/D *u_strand.head_ready*/D *u_strand.next_ready*/D}]] \
   sram  [list -to [get_pins -quiet {*u_macro/*}]] \
   cross [list -from [get_pins -quiet {*u_cluster.remote_tag_out*/CLK}]] \
   queue [list -to [get_pins -quiet {g_queue*/D}]] \
