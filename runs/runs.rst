@@ -24,7 +24,7 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
       copy (2)
 07    3b599fc / 60765d3      routed         +23.7     0         +5.3     0         0      18,028 um2
 08    3b599fc / 799e4ad      routed         +44.8     0         +7.3     0         0      18,123 um2
-09    3b599fc / 799e4ad      routed (same layout as run 08)
+09    3b599fc / 799e4ad      routed (3)     --        --        --       --        --     --
 10    ecab165 / ecab165      ECO routed     +45.0     0         +1.6     0         0      18,197 um2
 11    823b288 / 823b288      ECO routed     +39.4     0         +5.1     0         0      18,197 um2
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
@@ -32,7 +32,7 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
 to 2. Note 2: see run 06; the layout had a trial setting that no commit
 holds, and its flow figures were overwritten, so only its sign-off verdicts
-are recorded.
+are recorded. Note 3: run 09 judged run 08's layout again.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 11 are in their

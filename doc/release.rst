@@ -1,0 +1,90 @@
+===============================
+Helvellyn-ISU release 1.0 note
+===============================
+
+Release 1.0 hands the core team the Helvellyn-ISU block with its late
+change, the pass bound of a head waiting on a remote tag. The frozen block
+and the changed block are two variants of one sign-off configuration, built
+by one ``make signoff`` from a clean checkout. The figures below come from
+the commit named in the README and from runs 09 (frozen block) and 10
+(changed block).
+
+
+1. Views handed off
+===================
+
+The views are those of the changed block, built by ``make eco-views`` from
+its routed database. The table lists them with where they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - File
+     - Kept
+   * - GDS
+     - ``build/views/helvellyn_isu.gds``
+     - built
+   * - Abstract LEF
+     - ``views/helvellyn_isu.lef``
+     - committed, rebuilt equal
+   * - Liberty, SS, TT and FF
+     - ``views/helvellyn_isu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - committed, rebuilt equal
+   * - Pin order
+     - ``views/helvellyn_isu.pins``
+     - committed, rebuilt equal
+   * - Netlist
+     - ``build/views/helvellyn_isu.v``
+     - built
+   * - SPEF
+     - ``build/views/helvellyn_isu.spef``, one for every corner
+     - built
+   * - SDC
+     - ``build/views/func.sdc``, ``build/views/shift.sdc``
+     - built
+
+The Helvellyn-ISU integration notes say how the views were made and what
+the core must meet around the block.
+
+
+2. State of the targets
+=======================
+
+The table gives the state of each group of targets at this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Target
+     - State
+     - Figure and run
+   * - Frozen block sign-off
+     - closed
+     - SIGNOFF PASS, run 09
+   * - Changed block sign-off
+     - open
+     - run 11 not ended; checks so far passed
+   * - Timing at SS and FF, both modes
+     - closed
+     - setup +48.8 ps, hold +2.6 ps (run 09); run 11: wake-up and select loop +68.9 ps, whole block +54.0 ps at SS (own timing on its parasitics)
+   * - Slew, capacitance, fanout
+     - closed
+     - 0.295 ns of 0.32 ns (run 09)
+   * - IR drop
+     - closed
+     - 2.69% and 2.47% of 3% (run 09), an estimate on the SRAM's power
+   * - Late change limits
+     - closed
+     - outline, pins and macros kept; 100.00% of frozen cells unmoved (run 10)
+   * - Region density ceiling
+     - open
+     - four regions at 60.0 to 61.7% against about 60% (run 08)
+   * - Planned cell count
+     - corrected
+     - 77,956 cells against the first estimate of 50,000
+   * - ``signoff run --release``
+     - open
+     - started for the frozen block and not ended; not run for the changed block
