@@ -66,7 +66,8 @@ The table gives the state of each group of targets at this release.
      - SIGNOFF PASS, run 09
    * - Changed block sign-off
      - open
-     - run 11 not ended; checks so far passed
+     - run 11 stopped for lack of memory after 22 checks passed; run 12
+       repeats it
    * - Timing at SS and FF, both modes
      - closed
      - setup +48.8 ps, hold +2.6 ps (run 09); run 11: wake-up and select loop +68.9 ps, whole block +54.0 ps at SS (own timing on its parasitics)
@@ -87,4 +88,4 @@ The table gives the state of each group of targets at this release.
      - 77,956 cells against the first estimate of 50,000
    * - ``signoff run --release``
      - open
-     - started for the frozen block and not ended; not run for the changed block
+     - not run to its end on either variant

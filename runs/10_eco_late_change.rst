@@ -10,9 +10,12 @@ Runs 10 and 11: the pass bound joined to the frozen block
 -D layout=build/signoff_input09 -D eco_layout=build/signoff_input11
 --record`` on a copy of the layout that ``make eco-finish`` built at commit
 823b288: the frozen block's routed database of run 09, with the late change
-of ``eco/`` joined to it. Verdict of run 11::
-
-  not finished when this record was written
+of ``eco/`` joined to it. Run 11 gave no verdict: after 22 checks had passed
+(lock, rebuilt, size, placement, structure, design, grid, crossings, bench,
+coverage, equiv, frozen, macros, lvs, rtl, parasitics, electrical, slack,
+corners, gatesim, drc and mutants; antenna not applicable), its main process
+was killed by the kernel for lack of memory, while a release run of the
+frozen block shared the machine. Run 12 repeats it alone on the same files.
 
 Run 10, on the layout of commit ecab165, was stopped after its equivalence
 check had failed::
@@ -52,7 +55,8 @@ The starvation test, the last case of ``+test=review +bound``, on both::
         lane
 
 The configuration's ``[[fault]]`` takes the bound out of the eco RTL (the
-mask never loads) and is meant to fail the bench.
+mask never loads) and is meant to fail the bench; run 11 ended before its
+faults check, and the fault was shown failing six bench runs by hand.
 
 The ECO netlist and layout
 ==========================
