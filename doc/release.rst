@@ -67,7 +67,8 @@ The table gives the state of each group of targets at this release.
    * - Changed block sign-off
      - open
      - run 11 stopped for lack of memory after 22 checks passed; run 12
-       repeats it
+       passed 30 checks, its fault check and record still running when
+       this note was written
    * - Timing at SS and FF, both modes
      - closed
      - setup +48.8 ps, hold +2.6 ps (run 09); run 11: wake-up and select loop +68.9 ps, whole block +54.0 ps at SS (own timing on its parasitics)

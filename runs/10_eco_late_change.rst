@@ -15,7 +15,14 @@ of ``eco/`` joined to it. Run 11 gave no verdict: after 22 checks had passed
 coverage, equiv, frozen, macros, lvs, rtl, parasitics, electrical, slack,
 corners, gatesim, drc and mutants; antenna not applicable), its main process
 was killed by the kernel for lack of memory, while a release run of the
-frozen block shared the machine. Run 12 repeats it alone on the same files.
+frozen block shared the machine. Run 12 repeated it alone on the same
+files (``--out build/signoff_full12``). When this record was written, 90
+minutes in, it had passed every check but two still running, the fault
+check and the record: lock, rebuilt, size, placement, structure, design,
+grid, macros, crossings, bench, coverage, equiv, frozen, lvs, rtl, gatesim,
+drc, mutants, parasitics, electrical, slack, corners, routing, power, ir,
+exceptions, clocks, constrained, sdc and goals (levels and antenna not
+applicable). Its verdict is not recorded.
 
 Run 10, on the layout of commit ecab165, was stopped after its equivalence
 check had failed::
