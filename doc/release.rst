@@ -6,8 +6,8 @@ Release 1.0 hands the core team the Helvellyn-ISU block with its late
 change, the pass bound of a head waiting on a remote tag. The frozen block
 and the changed block are two variants of one sign-off configuration, built
 by one ``make signoff`` from a clean checkout. The figures below come from
-the commit named in the README and from runs 09 (frozen block) and 10
-(changed block).
+the commit named in the README and from runs 09 (frozen block), 11 (the
+changed block's flow) and 13 (its sign-off).
 
 
 1. Views handed off
@@ -65,10 +65,9 @@ The table gives the state of each group of targets at this release.
      - closed
      - SIGNOFF PASS, run 09
    * - Changed block sign-off
-     - open
-     - run 11 stopped for lack of memory after 22 checks passed; run 12
-       passed 30 checks, its fault check and record still running when
-       this note was written
+     - closed
+     - SIGNOFF PASS, run 13 (31 checks passed; antenna, levels and record
+       not applicable); runs 11 and 12 of the same layout gave no verdict
    * - Timing at SS and FF, both modes
      - closed
      - setup +48.8 ps, hold +2.6 ps (run 09); run 11: wake-up and select loop +68.9 ps, whole block +54.0 ps at SS (own timing on its parasitics)
@@ -80,7 +79,8 @@ The table gives the state of each group of targets at this release.
      - 2.69% and 2.47% of 3% (run 09), an estimate on the SRAM's power
    * - Late change limits
      - closed
-     - outline, pins and macros kept; 100.00% of frozen cells unmoved (run 10)
+     - outline, pins and macros kept; 100.00% of frozen cells unmoved, 0
+       moved, resized or removed (runs 11 and 13)
    * - Region density ceiling
      - open
      - four regions at 60.0 to 61.7% against about 60% (run 08)
@@ -89,4 +89,5 @@ The table gives the state of each group of targets at this release.
      - 77,956 cells against the first estimate of 50,000
    * - ``signoff run --release``
      - open
-     - not run to its end on either variant
+     - run 14 (frozen block) under way when this note was written; run 15
+       (changed block) to follow

@@ -2,9 +2,9 @@
 .. 10_eco_late_change.rst : The late change as an ECO on the frozen block
 .. ============================================================================
 
-=========================================================
-Runs 10 and 11: the pass bound joined to the frozen block
-=========================================================
+==============================================================
+Runs 10 to 13: the pass bound joined to the frozen block
+==============================================================
 
 ``signoff run signoff/helvellyn_isu.toml -D variant=eco
 -D layout=build/signoff_input09 -D eco_layout=build/signoff_input11
@@ -16,13 +16,30 @@ coverage, equiv, frozen, macros, lvs, rtl, parasitics, electrical, slack,
 corners, gatesim, drc and mutants; antenna not applicable), its main process
 was killed by the kernel for lack of memory, while a release run of the
 frozen block shared the machine. Run 12 repeated it alone on the same
-files (``--out build/signoff_full12``). When this record was written, 90
-minutes in, it had passed every check but two still running, the fault
-check and the record: lock, rebuilt, size, placement, structure, design,
-grid, macros, crossings, bench, coverage, equiv, frozen, lvs, rtl, gatesim,
-drc, mutants, parasitics, electrical, slack, corners, routing, power, ir,
-exceptions, clocks, constrained, sdc and goals (levels and antenna not
-applicable). Its verdict is not recorded.
+files; it had passed 30 checks, its fault check and record still running,
+when the session that ran it ended, and it gave no verdict.
+
+Run 13 (``--out build/signoff_full13``), alone on the machine, judged the
+same files from commit 78a67df, whose sources, flow and configuration are
+those of 823b288 (only records and documents changed between them). It ends
+in SIGNOFF PASS; its verdict lines::
+
+  PASS  frozen       4 of 4 items passed, 754 s
+  PASS  equiv        6 of 6 items passed, 598 s
+  PASS  rtl          6 of 6 items passed, 1507 s
+  PASS  slack        36 of 36 items passed, 1022 s
+  PASS  electrical   13 of 13 items passed, 1012 s
+  PASS  ir           2 of 2 items passed, 2470 s
+  PASS  faults       1 of 1 items passed, 992 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS helvellyn_isu-eco: 31 passed; not applicable: antenna, levels, record
+
+Its fault item reads: ``pass_bound_removed``: caught by
+bench:run/test=review,bound: BENCH FAIL 11553000 ps: cycle 9242: micro-op
+8106 on lane 0 was passed 41 times as a waiting head, bound 16 (H5, H6).
+The record check writes the figures of a variant that had none
+(``helvellyn_isu-eco`` rows of ``signoff.csv``); it compares them in later
+runs.
 
 Run 10, on the layout of commit ecab165, was stopped after its equivalence
 check had failed::
@@ -62,8 +79,8 @@ The starvation test, the last case of ``+test=review +bound``, on both::
         lane
 
 The configuration's ``[[fault]]`` takes the bound out of the eco RTL (the
-mask never loads) and is meant to fail the bench; run 11 ended before its
-faults check, and the fault was shown failing six bench runs by hand.
+mask never loads); in run 13 sign-off planted it in a copy and the bench
+failed on it (above).
 
 The ECO netlist and layout
 ==========================
@@ -99,16 +116,23 @@ extraction; held free, the hold repair rebuffered frozen SRAM write paths
 and broke slew on them. Both were fixed in the script before this run.
 
 ==================================  ==========================================
-Figure                              Run 11
+Figure                              Run 11 (flow), run 13 (sign-off)
 ==================================  ==========================================
 Cells added                         531 (104 scan flops, 8 x 2 AND gates, the
-                                    pass bounds' logic, inverters)
-Frozen cells moved, resized,        0, 0, 0
-removed
+                                    pass bounds' logic, inverters); sign-off
+                                    ``cells_added`` 531 (run 13)
+Frozen cells moved, resized,        0, 0, 0; sign-off ``cells_moved``,
+removed                             ``cells_resized``, ``cells_removed`` 0, 0,
+                                    0 (run 13)
 Unmoved share                       100.00% of 108,025 frozen standard cells
                                     (``make check-eco-frozen``, at least 97%)
 Macros                              16 of 16 at the same place and orientation
-Nets routed again                   711
+Nets routed again                   711 by the flow's own count;
+                                    sign-off ``nets_rerouted`` 797
+                                    (run 13)
+Sign-off timing (run 13)            setup +48.8 ps at SS, hold +2.5 ps at FF,
+                                    worst slew 0.295 ns of 0.32, IR drop 2.69%
+                                    and 2.48%, power 115.0 mW
 Scan chains                         887 to 905 flops (2.03%), traced and
                                     shifted in simulation (run 10's layout)
 Worst setup at SS (flow)            +39.4 ps; hold at FF +5.1 ps

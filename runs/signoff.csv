@@ -15,3 +15,19 @@ helvellyn_isu-base,setup_slack_ns,0.048798
 helvellyn_isu-base,synth_cells,77940
 helvellyn_isu-base,timed_endpoints,63896
 helvellyn_isu-base,wire_length_um,1.0727e+06
+helvellyn_isu-eco,bench_cycles,4973
+helvellyn_isu-eco,bench_dispatch_per_kcycle,4000
+helvellyn_isu-eco,bench_issue_peak,8
+helvellyn_isu-eco,cell_area_um2,14362.4
+helvellyn_isu-eco,core_area_um2,30051.1
+helvellyn_isu-eco,die_area_um2,30851.3
+helvellyn_isu-eco,excepted_endpoints,8
+helvellyn_isu-eco,exceptions,6
+helvellyn_isu-eco,hold_slack_ns,0.002461
+helvellyn_isu-eco,max_delays_ns,1.25
+helvellyn_isu-eco,period_ns,1.25
+helvellyn_isu-eco,power_mw,115.019
+helvellyn_isu-eco,setup_slack_ns,0.04877
+helvellyn_isu-eco,synth_cells,77764
+helvellyn_isu-eco,timed_endpoints,64312
+helvellyn_isu-eco,wire_length_um,1.07966e+06
