@@ -27,8 +27,8 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 09    3b599fc / 799e4ad      routed (3)     --        --        --       --        --     --
 10    ecab165 / ecab165      ECO routed     +45.0     0         +1.6     0         0      18,197 um2
 11    823b288 / 823b288      ECO routed     +39.4     0         +5.1     0         0      18,197 um2
-12    823b288 / 823b288      ECO routed (4) --        --        --       --        --     --
-13    823b288 / 823b288      ECO routed (4) --        --        --       --        --     --
+12    823b288 / 823b288      sign-off (4)   --        --        --       --        --     --
+13    823b288 / 823b288      sign-off (4)   --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
