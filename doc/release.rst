@@ -6,8 +6,9 @@ Release 1.0 hands the core team the Helvellyn-ISU block with its late
 change, the pass bound of a head waiting on a remote tag. The frozen block
 and the changed block are two variants of one sign-off configuration, built
 by one ``make signoff`` from a clean checkout. The figures below come from
-the commit named in the README and from runs 09 (frozen block), 11 (the
-changed block's flow) and 13 (its sign-off).
+commit 18e18c2 (sources, flow and configuration of commit 823b288) and
+from runs 09 (frozen block), 11 (the changed block's flow), 13 (its
+sign-off) and 14 and 15 (both under the release bars).
 
 
 1. Views handed off
@@ -88,6 +89,16 @@ The table gives the state of each group of targets at this release.
      - corrected
      - 77,956 cells against the first estimate of 50,000
    * - ``signoff run --release``
+     - closed
+     - SIGNOFF PASS on both variants: run 14 (frozen block, 29 passed) and
+       run 15 (changed block, 32 passed)
+   * - Rebuild from a clean checkout
+     - closed for the build, open for its sign-off runs
+     - a clone of commit 18e18c2 rebuilt the layouts and views to the files
+       that runs 13 to 15 judged; the two sign-off runs of ``make signoff``
+       were not repeated in it
+   * - Weaknesses of the late change
      - open
-     - run 14 (frozen block) under way when this note was written; run 15
-       (changed block) to follow
+     - DR-17 (passing through the result-port reservation at 3 or more
+       strands, not built) and DR-20 (dispatch into a blocked lane, not
+       measured); two surviving mutants, listed in the README

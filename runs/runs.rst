@@ -29,6 +29,8 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 11    823b288 / 823b288      ECO routed     +39.4     0         +5.1     0         0      18,197 um2
 12    823b288 / 823b288      sign-off (4)   --        --        --       --        --     --
 13    823b288 / 823b288      sign-off (4)   --        --        --       --        --     --
+14    3b599fc / 799e4ad      release (5)    --        --        --       --        --     --
+15    823b288 / 823b288      release (5)    --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -36,10 +38,12 @@ to 2. Note 2: see run 06; the layout had a trial setting that no commit
 holds, and its flow figures were overwritten, so only its sign-off verdicts
 are recorded. Note 3: run 09 judged run 08's layout again. Note 4: runs 12
 and 13 judged run 11's layout again; run 12 ended with the session before
-its verdict, run 13 ends in SIGNOFF PASS.
+its verdict, run 13 ends in SIGNOFF PASS. Note 5: runs 14 and 15 are
+``signoff run --release`` on the layouts of runs 09 and 13; both end in
+SIGNOFF PASS (``11_release.rst``).
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
-no layout figures. The sign-off verdicts of runs 05 to 13 are in their
+no layout figures. The sign-off verdicts of runs 05 to 15 are in their
 records and in ``signoff.csv``, which ``signoff run --record`` writes. The
 RTL of runs 10 to 13 is the late change (``eco/``) on the frozen RTL of
 commit 3b599fc; their commit is that of the change's sources and flow. Run
