@@ -90,10 +90,15 @@ OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan 
 ECO_CHECKS := test-eco-frozen check-eco-frozen eco-check-scan eco-scan-shift
 
 # The frozen block (base) and its late change (eco), whose views are handed
-# off; the own checks run after both, and a failed one fails the target
+# off, one sign-off run after the other (two at once do not fit in 47 GB);
+# the own checks run after both, and a failed one fails the target. The
+# runs take the release bars by default; SIGNOFF_RUN_FLAGS= runs the checks
+# alone, and --record renews runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?= --release
+
 signoff: finish eco-finish eco-views eco-picture
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco --out $(BUILD)/signoff_eco
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_eco
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS)
 
 clean:

@@ -16,6 +16,7 @@ helvellyn_isu-base,synth_cells,77940
 helvellyn_isu-base,timed_endpoints,63896
 helvellyn_isu-base,wire_length_um,1.0727e+06
 helvellyn_isu-eco,bench_cycles,4973
+helvellyn_isu-eco,bench_dispatch_blocked_per_kcycle,272
 helvellyn_isu-eco,bench_dispatch_per_kcycle,4000
 helvellyn_isu-eco,bench_issue_peak,8
 helvellyn_isu-eco,cell_area_um2,14362.4
