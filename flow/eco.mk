@@ -72,6 +72,19 @@ $(ECO_PNR_DIR)/final_marked.png: $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/added_c
 .PHONY: eco-picture
 eco-picture: $(ECO_PNR_DIR)/final_marked.png
 
+# Hand-off picture of the changed block's cells by unit, the new cells
+# framed; not part of the sign-off, and like flow/flow.mk's unit pictures
+# drawn on every call from the files as they are, with no layout prerequisite
+$(ECO_PNR_DIR)/final_units.png: FORCE
+	$(PICTURE_PYTHON) flow/unit_picture.py --def $(ECO_PNR_DIR)/final.def --lef $(PICTURE_LEFS) --marks $(ECO_PNR_DIR)/added_cells.txt \
+	  --picture $@ --table $(ECO_PNR_DIR)/final_units.txt \
+	  --title "$(DESIGN) with the late change, $(ECO_PNR_DIR)/final.def: cells by unit, the change's cells framed" \
+	  > $(ECO_PNR_DIR)/final_units.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/final_units.log; rm -f $@; exit 1; }
+
+.PHONY: eco-unit-picture
+eco-unit-picture: $(ECO_PNR_DIR)/final_units.png
+
 # ----------------------------------------------------------------------------
 # Scan chains of the changed block, against the list that eco.tcl wrote
 # ----------------------------------------------------------------------------
