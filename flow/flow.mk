@@ -101,6 +101,42 @@ $(PNR_DIR)/final_detail.png: $(PNR_DIR)/final.gds flow/gds_picture.py
 	  -r flow/gds_picture.py > $(PNR_DIR)/final_detail.picture.log 2>&1 \
 	  && test -s $@
 
+# Hand-off pictures from the final DEF: the cells coloured by unit, with the
+# table of cells per unit beside it; the placement density per bin, with the
+# late-change strips of the floorplan; the routing track use per bin and
+# layer, with the global route's overflowed cells. Not part of the sign-off.
+# The layouts are no prerequisites, so that drawing never rebuilds a signed-
+# off layout: each call draws the pictures again from the files as they are,
+# and a missing file fails the script.
+PICTURE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PICTURE_TECH    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ROUTE_LAYERS    := M2 M3 M4 M5 M6 M7
+
+$(PNR_DIR)/final_units.png: FORCE
+	$(PICTURE_PYTHON) flow/unit_picture.py --def $(PNR_DIR)/final.def --lef $(PICTURE_LEFS) --picture $@ \
+	  --table $(PNR_DIR)/final_units.txt --title "$(DESIGN), $(PNR_DIR)/final.def: cells by unit" \
+	  > $(PNR_DIR)/final_units.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final_units.log; rm -f $@; exit 1; }
+
+$(PNR_DIR)/final_density.png: FORCE
+	$(PICTURE_PYTHON) flow/density_map.py --def $(PNR_DIR)/final.def --lef $(PICTURE_LEFS) --strips $(PNR_DIR)/1_floorplan.def \
+	  --picture $@ --title "$(DESIGN), $(PNR_DIR)/final.def: placement density" \
+	  > $(PNR_DIR)/final_density.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final_density.log; rm -f $@; exit 1; }
+
+$(PNR_DIR)/final_congestion.png: FORCE
+	$(PICTURE_PYTHON) flow/congestion_map.py --def $(PNR_DIR)/final.def --tech-lef $(PICTURE_TECH) --lef $(PICTURE_LEFS) \
+	  --layers $(ROUTE_LAYERS) --overflow $(PNR_DIR)/10_global_route.congestion.rpt \
+	  --picture $@ --title "$(DESIGN), $(PNR_DIR)/final.def: routing track use" \
+	  > $(PNR_DIR)/final_congestion.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final_congestion.log; rm -f $@; exit 1; }
+
+.PHONY: unit-pictures
+unit-pictures: $(PNR_DIR)/final_units.png $(PNR_DIR)/final_density.png $(PNR_DIR)/final_congestion.png
+
 # ----------------------------------------------------------------------------
 # Floorplan check: before placement on the tapped floorplan, after it on
 # the placed design
@@ -150,6 +186,45 @@ check-clocks: $(PNR_DIR)/9_cts_repair.odb $(PNR_DIR)/final.odb
 	$(CHECK_CLOCKS_ENV) STAGE_INPUT=$(PNR_DIR)/final.odb $(PNR) scripts/check_clocks.tcl \
 	  > $(PNR_DIR)/check_clocks_final.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_clocks_final.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the SRAMs and at the registers that feed them and take
+# their read data, both variants, one corner a session, on sign-off's
+# parasitics of the runs that make signoff writes (build/signoff and
+# build/signoff_eco); give SRAM_CLOCK_SPEF_base and _eco another run's
+# parasitics folder to read that run's.
+# The layouts are no prerequisites, so that the report never rebuilds a
+# signed-off layout; the script fails on a missing input. Two sessions at
+# once (make -j2) keep within four threads. With SRAM_CLOCK_SPEF_base (or
+# _eco) set empty, the script extracts with the flow's rules instead; give
+# that run its own SRAM_CLOCK_DIR.
+# ----------------------------------------------------------------------------
+
+SRAM_CLOCK_DIR       ?= build/sram_clock
+SRAM_CLOCK_CORNERS   := SS TT FF
+SRAM_CLOCK_VARIANTS  := base eco
+SRAM_CLOCK_THREADS   := 2
+SRAM_CLOCK_DB_base   ?= build/pnr/final.odb
+SRAM_CLOCK_DB_eco    ?= build/eco_pnr/final.odb
+SRAM_CLOCK_SPEF_base ?= build/signoff/parasitics
+SRAM_CLOCK_SPEF_eco  ?= build/signoff_eco/parasitics
+
+define sram_clock_report
+.PHONY: sram-clock-$(1)-$(2)
+sram-clock-$(1)-$(2):
+	@mkdir -p $(SRAM_CLOCK_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(1) CORNER=$(2) STAGE_INPUT=$$(SRAM_CLOCK_DB_$(1)) \
+	  SPEF_FILE=$$(if $$(SRAM_CLOCK_SPEF_$(1)),$$(SRAM_CLOCK_SPEF_$(1))/$(2).spef) SDC_FILE=$(PNR_SDC) REPORT_DIR=$(SRAM_CLOCK_DIR) \
+	  THREADS=$(SRAM_CLOCK_THREADS) $$(PNR) scripts/report_sram_clock.tcl > $(SRAM_CLOCK_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(SRAM_CLOCK_DIR)/$(1)_$(2).log; exit 1; }
+	@grep '^INFO' $(SRAM_CLOCK_DIR)/$(1)_$(2).log
+endef
+
+$(foreach variant,$(SRAM_CLOCK_VARIANTS),$(foreach corner,$(SRAM_CLOCK_CORNERS),\
+  $(eval $(call sram_clock_report,$(variant),$(corner)))))
+
+.PHONY: report-sram-clock
+report-sram-clock: $(foreach variant,$(SRAM_CLOCK_VARIANTS),$(foreach corner,$(SRAM_CLOCK_CORNERS),sram-clock-$(variant)-$(corner)))
 
 # ----------------------------------------------------------------------------
 # Scan-enable tree: worst routed slew per corner against the slew limit less
