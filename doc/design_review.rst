@@ -157,8 +157,8 @@ shows it, with its result.
 
 The late change was reviewed in the same way, from the requirements and the
 plan of the change alone, before its RTL was built into the layout. DR-14
-to DR-20 are its findings. The bench cases PB-0 to PB-10 are those of
-``+test=review +bound`` in the late change's bench.
+to DR-20 are its findings. The bench cases PB-0 to PB-12 are those of
+``+test=review +bound`` in the late change's bench (PB-9, PB-10 and PB-12 run at three strands a lane or more, PB-11 at two).
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +235,33 @@ to DR-20 are its findings. The bench cases PB-0 to PB-10 are those of
        strands, where it waits for the block even when other lanes are free.
      - Low
      - None in the logic; stated in rule H10.
-     - PB-1 shows the stall and another lane's progress; no workload run
-       measures dispatch with long waits
-     - Open: not measured
+     - PB-1 shows the stall and another lane's progress. PB-11 holds lane
+       0's head at the bound for 400 cycles, with its chain's strand empty,
+       while rename offers independent single-cycle micro-ops four a cycle
+       on all lanes, and runs the same wait with the head not at the bound
+     - Measured, no fault against a stated rule (eco bench of commit
+       5a9ab7f): ``dispatch_blocked_per_kcycle`` 272, that is 109
+       micro-ops in the 400 cycles, 108 of them in cycles of four, all in
+       the first 29 cycles; one was placed into lane 0 and issued after the
+       head, 400 cycles after its dispatch. The same wait without the block
+       takes 123 (32 cycles). What limits dispatch is the age window of 128
+       ROB indices, which the older outstanding operand holds open, not the
+       block: the blocked case holds 14 more entries of its own chain. The 7
+       micro-ops with no other micro-op of their lane issued between their
+       dispatch and issue issued within 8 cycles (T1); of those with others
+       of their lane in between, the longest took 12
 
-At ``STRANDS`` = 2 the holding head is always the oldest head of its lane,
-so the lookup turn has no effect there; the mutant that removes the turn's
-reset survives for that reason and is listed. PB-9 and PB-10 show the turn
-at four strands.
+The mutant that inverts the reset of the lookup turn (the turn then stays
+off, and the oldest waiting head always takes the lookup) was run by
+tests/mutants/prove_lookup_turn.sh; run record 13 gives its results. The
+equivalence checker finds the mutant lane not equal to the clean lane at
+``STRANDS`` = 2 when the lane's inputs are free. Under the dispatch rules
+(program order into the strands) a bounded check found no difference in 23
+clock cycles from reset, and the unbounded proof was not decided, so at two
+strands the mutant is neither killed nor proven equivalent: open. PB-9 and
+PB-10 do not kill it at four strands; PB-12 (holding head at the bound, its
+operand woken while an older waiting head's operand stays out) does, at
+three and four strands, and passes on the clean lane.
 
 Two further points were noted without being ranked as faults. At
 ``STRANDS`` = 2 a strand is reused about four cycles after it is chosen. The

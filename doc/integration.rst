@@ -193,6 +193,15 @@ port is ``s_axi_wdata[2]`` at +7.0 ps into ``LANE_EN``, and the worst
 functional output is ``iss_uop[26]`` at +37.2 ps, with the 8 ps hold
 uncertainty already taken. The timing models carry these arcs.
 
+Inside the block, the thinnest hold margin is +2.6 ps at FF into a tag
+SRAM's write data (+2.46 ps in the changed block). The SRAM clock pins hang
+on their lane's gated register tree through two buffers of their own and
+clock 7.9 to 31.8 ps after the mean of the block's registers at FF (13.0 to
+49.0 ps at SS). The record of the SRAMs' clock arrival, per corner and per
+SRAM, with the registers that feed and read them, is
+``runs/12_sram_hold.rst``: the skew is a by-product of that branch and the
+tree's spread, and every SRAM path meets hold and setup at every corner.
+
 
 9. Views handed over
 ====================
@@ -228,3 +237,64 @@ has one set of extraction rules, so one SPEF serves every corner.
      - Constraints of the ``func`` and ``shift`` modes.
    * - Pin order
      - The pin list of the abstract, by edge and position.
+
+
+10. Pictures of the block
+=========================
+
+The pictures below are drawn from the routed DEF files that sign-off judged:
+the frozen block's layout (built by the flow of commit 799e4ad, signed off
+in run 09) and the changed block's layout (built by the flow of commit
+823b288, signed off in run 13). The scripts are ``flow/unit_picture.py``,
+``flow/density_map.py`` and ``flow/congestion_map.py``, run by
+``make unit-pictures`` and ``make eco-unit-picture`` (commit b9a1a12); the
+PNG files in ``runs/`` are their output.
+
+.. image:: ../runs/units_eco.png
+   :width: 100%
+   :alt: Changed block's cells coloured by unit, the late change's cells framed
+
+``runs/units_eco.png`` shows the changed block with each standard cell in
+its unit's colour: cluster 0's four lanes in shades of blue and cluster 1's
+in shades of green, each cluster's scoreboard, wake-up and tag-bus logic in
+teal and yellow-green, dispatch orange, steering red and its last-producer
+table pink, the two inter-cluster queues yellow and tan, the tags in flight
+brown, AXI4-Lite, flush and the reset synchronizers violet, clock gates
+magenta, clock-tree buffers black, the scan-enable tree cyan, and port and
+repair buffers grey. The late change's 531 cells are framed in black; all
+lie in the eight lanes (62 to 69 a lane), beside the inner SRAM columns and
+toward the lanes' heads. Fill and tap cells are not drawn, and the 16 SRAMs
+are named outlines. Registers take their unit from the RTL hierarchy in
+their names, and the rest of the logic (about 60,000 cells that synthesis
+and repair named) from the unit of most of its neighbours, so the borders
+between units are approximate. Dispatch fills the north west, steering the
+north middle and its table the north east; each cluster's lanes lie between
+and around its SRAM columns, and each queue beside the cluster it forwards
+into. ``runs/units.png`` is the same picture of the frozen block.
+
+.. image:: ../runs/density.png
+   :width: 100%
+   :alt: Placement density of the frozen block per bin
+
+``runs/density.png`` gives the placement density of the frozen block's
+layout: standard-cell area over placeable area in bins of 4.32 x 4.32 um,
+fill and tap cells left out, grey where less than a quarter of a bin can
+hold cells. The block is at 0.62 overall, half the bins lie between 0.6 and
+0.7, and the peak of 0.95 is on the north edge above the keep-out; the
+densest bins are on the north and south edges and at the keep-out's north
+corners. The magenta outlines are the late change's strips beside the inner
+SRAM columns, held at 30% during placement.
+
+.. image:: ../runs/congestion.png
+   :width: 100%
+   :alt: Routing track use of the frozen block per bin, all layers and each layer
+
+``runs/congestion.png`` gives the routed track use of the frozen block's
+layout: routed wire length over free track length in bins of 4.56 um (free
+track length is the tracks less the SRAM obstructions, the keep-out's M1 to
+M4 blockage and the supply wires), for M2 to M7 together and for each layer.
+Use over the block is 0.33 and no bin reaches 1.0; the busiest bins are 0.86
+on M6 and 0.84 on M4, in the south band. The red marks are the 1,076
+global-routing cells that global routing left over capacity (most by one
+track), along the inner columns' pin edges and the keep-out's sides;
+detailed routing finished them without a violation.
