@@ -102,3 +102,28 @@ The table gives the state of each group of targets at this release.
      - DR-17 (passing through the result-port reservation at 3 or more
        strands, not built) and DR-20 (dispatch into a blocked lane, not
        measured); two surviving mutants, listed in the README
+
+Release 1.0.1
+=============
+
+Release 1.0.1 answers a review of release 1.0. The signed-off layouts and
+views are unchanged. What changed and why:
+
+* Bench: ``scenario_squash_lanes`` (review run) walks squashes on every lane
+  and tag, since no run noticed a lane's issue failing to mark its
+  destination in flight; the issue-set mutant is now killed on all 8 lanes
+  in both benches (``tests/mutants/inflight_issue_set.sh``).
+* Late change's bench: PB-11 measures dispatch during a 400-cycle block
+  (``FIGURE dispatch_blocked_per_kcycle`` 272, recorded by run 16); PB-12
+  kills the lookup-turn reset mutant at 3 and 4 strands, which PB-9 and
+  PB-10 did not (record 13).
+* Pictures by unit, density and track use; the SRAM clock record (record
+  12: the 72 ps toward the tag SRAM's clock is a by-product of its clock
+  branch, all SRAM paths meet, no layout change).
+* ``make signoff`` runs ``--release`` on both variants and ends in an error
+  from ``check-density``, which stays open.
+
+Runs: record 14. The frozen block passes the whole release sign-off from a
+clean clone (run 19, commit 269981a). Not done in this release: the late
+change's whole sign-off on commit 4c9df0c, CI on that commit, and a
+decided proof for the lookup-turn mutant at 2 strands.
