@@ -27,6 +27,35 @@ Record 14: runs of release 1.0.1
 * Run 20: late change, ``--only bench,mutants,coverage`` on commit 4c9df0c
   (no sign-off): bench 16 of 16, coverage 3 of 3, mutants 2 of 2 passed;
   survivor 6 listed (record 13).
-* Not run: the late change's whole sign-off run on commit 4c9df0c or later
-  (about 100 minutes alone); CI on commit 4c9df0c. CI last passed on commit
-  269981a (fresh clone, empty HOME, 792 s).
+* Runs 21 and 22: ``make signoff`` in a clean clone of commit bbca0f9 with
+  ``build/`` a link to an empty cache folder (17:40 to 19:20; the two
+  sign-off runs one after the other, nothing else of the flow running).
+  ``make`` rebuilt synthesis, both layouts, the views and the picture, then:
+
+  - Run 21, ``signoff run --release`` of the frozen block: SIGNOFF PASS, 29
+    passed; not applicable frozen, antenna, rebuilt, levels, faults; lock
+    2 of 2, record 18 of 18, mutants 2 of 2, bench 16 of 16.
+  - Run 22, ``signoff run -D variant=eco --release`` of the late change:
+    SIGNOFF PASS, 32 passed; not applicable antenna, levels; lock 2 of 2,
+    rebuilt 5 of 5, frozen 4 of 4, faults 1 of 1, record 19 of 19 (with
+    ``bench_dispatch_blocked_per_kcycle`` 272), mutants 2 of 2 with
+    survivor 6 listed (the lookup turn's reset, record 13).
+  - Own checks after them: all pass but ``check-density`` (cluster 0 lanes
+    61.7%, cluster 1 lanes 61.1%, north west 60.0%, north east 60.7%), so
+    ``make`` ends in ``make: *** [Makefile:102: signoff] Error 2``, as the
+    README says. ``test-eco-frozen`` shows its two bad cases failing, as
+    they must.
+
+  Excerpt of the two verdicts and figure lines, as printed::
+
+    SIGNOFF PASS helvellyn_isu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=114.85 period_ns=1.25 setup_slack_ns=0.048798 hold_slack_ns=0.002592 ...
+    SIGNOFF PASS helvellyn_isu-eco: 32 passed; not applicable: antenna, levels
+    figures: ... bench_dispatch_blocked_per_kcycle=272 synth_cells=77764 ... power_mw=115.02
+             period_ns=1.25 setup_slack_ns=0.04877 hold_slack_ns=0.002461 ...
+
+  The figures equal the recorded rows of ``signoff.csv`` (the record
+  checks above).
+  Commit bbca0f9 holds the same sources, flow, configuration and bench as
+  commit 4c9df0c; the commits after it change records, documents and the
+  lookup-turn proof scripts in ``tests/mutants/`` only.

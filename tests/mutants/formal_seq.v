@@ -5,7 +5,9 @@
 // Read by Yosys's own front end (read_verilog -formal), which has the global
 // clock of the formal tools; lane_miter.sv instantiates it. The clock input
 // of the miter toggles in every step, rising in steps 1, 3, 5 and so on;
-// first is 1 in step 0 only.
+// first is 1 in step 0 only. With SINGLE_CLOCK (the one-clock model of
+// prove_lookup_turn_single.sh, where every flip-flop takes a new value in
+// every step) the clock input has no meaning and is left free.
 module formal_seq (
   input            clk,
   output reg       first,
@@ -22,8 +24,10 @@ module formal_seq (
     end
   end
 
+`ifndef SINGLE_CLOCK
   always @* begin
     assume (clk == steps[0]);
   end
+`endif
 
 endmodule

@@ -18,6 +18,10 @@
 // the lane's strands, SRAM words, pass counts and mask, asserted beside
 // the property so that it can be proved by induction; each is proved with
 // the rest, none is assumed.
+// SLOT_FACTS (instead of STRENGTHEN, same use): the same facts with each
+// SRAM word read at a fixed address (strand x, slot p) and a slot taken as
+// live when it lies within count of the head slot, so that no fact reads
+// the SRAM at an address that depends on the state.
 // PROGRAM_ORDER: the inputs keep the dispatch rules of a lane: a write goes
 // to an existing strand that is not full, and its ROB index follows that of
 // the last write since the last reset or flush and that of each valid head
@@ -267,6 +271,115 @@ module lane_turn_check
         always_comb begin
           if (risen && entry_live[x][j + 1]) begin
             assert (rob_younger(entry_rob[x][j], entry_rob[x][j + 1]));
+          end
+        end
+      end
+    end
+  end
+
+  logic [ROB_WIDTH-1:0] head_difference;
+
+  assign head_difference = head_rob[0] - head_rob[1];
+
+  always_comb begin
+    if (risen) begin
+      // Age of the heads, mask and turn
+      assert (u_lane.older_pair == head_difference[ROB_WIDTH-1]);
+      assert (u_lane.block_mask[1] == (u_lane.u_pass_bound.pass_count[0][4] && u_lane.older_pair));
+      assert (u_lane.block_mask[0] == (u_lane.u_pass_bound.pass_count[1][4] && !u_lane.older_pair));
+      assert (!u_lane.u_pass_bound.lookup_turn || u_lane.u_pass_bound.pass_count[0][4] ||
+              u_lane.u_pass_bound.pass_count[1][4]);
+    end
+  end
+`endif
+
+`ifdef SLOT_FACTS
+  // ROB index in a tag half and in a word of the tag SRAM
+  function automatic logic [ROB_WIDTH-1:0] rob_of(input logic [HALF_WIDTH-1:0] half);
+    return half[ROB_LSB +: ROB_WIDTH];
+  endfunction
+
+  // b is a as old, or older by 0 to 127: within the half range below a
+  function automatic logic rob_within(input logic [ROB_WIDTH-1:0] a, input logic [ROB_WIDTH-1:0] b);
+    logic [ROB_WIDTH-1:0] difference;
+    difference = a - b;
+    return !difference[ROB_WIDTH-1];
+  endfunction
+
+  // ROB index of the word in slot p of strand x, read from the SRAM at a
+  // fixed address, and whether the slot is live (within count of the head)
+  logic [1:0][15:0][ROB_WIDTH-1:0] slot_rob;
+  logic [1:0][15:0]                slot_live;
+  logic [1:0][4:0]                 count;
+  logic [1:0][3:0]                 head_slot;
+  logic [1:0][3:0]                 next_slot;
+  logic [1:0][ROB_WIDTH-1:0]       head_rob;
+
+  for (genvar x = 0; x < 2; x++) begin : g_entry
+    assign count[x]     = u_lane.g_strand[x].u_strand.count;
+    assign head_slot[x] = u_lane.g_strand[x].u_strand.head_slot;
+    assign next_slot[x] = head_slot[x] + 4'd1;
+    assign head_rob[x]  = rob_of(u_lane.g_strand[x].u_strand.head_half);
+    for (genvar p = 0; p < 16; p++) begin : g_slot
+      logic [3:0] offset;
+      assign offset          = 4'(p) - head_slot[x];
+      assign slot_rob[x][p]  = rob_of(u_lane.u_tag_sram.u_macro.memory[16 * x + p]);
+      assign slot_live[x][p] = ({1'b0, offset} < count[x]);
+    end
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : g_strand_facts
+    localparam int Y = 1 - x;
+    logic next_valid;
+    logic in_flight;
+    logic [4:0] pass_count;
+
+    assign next_valid = u_lane.g_strand[x].u_strand.next_valid;
+    assign in_flight  = u_lane.refill_valid && (u_lane.read_strand == 2'(x));
+    assign pass_count = u_lane.u_pass_bound.pass_count[x];
+
+    always_comb begin
+      if (risen) begin
+        // Occupancy, slots and valid bits
+        assert (count[x] <= 5'(STRAND_ENTRIES));
+        assert (u_lane.g_strand[x].u_strand.tail_slot == head_slot[x] + count[x][3:0]);
+        assert (u_lane.g_strand[x].u_strand.head_valid == (count[x] != '0));
+        assert (!next_valid || (count[x] >= 5'd2));
+        assert (!(count[x] >= 5'd2) || next_valid || in_flight);
+        assert (!in_flight || (!next_valid && (count[x] >= 5'd2)));
+        // Pass count: 0 to 16, only for a valid head
+        assert (!pass_count[4] || (pass_count[3:0] == '0));
+        assert ((pass_count == '0) || u_lane.g_strand[x].u_strand.head_valid);
+      end
+    end
+
+    for (genvar p = 0; p < 16; p++) begin : g_slot_facts
+      localparam int PREVIOUS = (p + 15) % 16;
+      always_comb begin
+        if (risen) begin
+          // The flops and the read data hold the SRAM words of their slots
+          if (u_lane.g_strand[x].u_strand.head_valid && (head_slot[x] == 4'(p))) begin
+            assert (head_rob[x] == slot_rob[x][p]);
+          end
+          if (next_valid && (next_slot[x] == 4'(p))) begin
+            assert (rob_of(u_lane.g_strand[x].u_strand.next_half) == slot_rob[x][p]);
+          end
+          if (in_flight && (next_slot[x] == 4'(p))) begin
+            assert (rob_of(u_lane.u_tag_sram.u_macro.rdata_out) == slot_rob[x][p]);
+          end
+          if (slot_live[x][p]) begin
+            // Within the half range below the last write
+            assert (last_valid && rob_within(last_rob, slot_rob[x][p]));
+            // In program order within the strand: younger than the slot
+            // before it, unless it is the head
+            if (head_slot[x] != 4'(p)) begin
+              assert (rob_younger(slot_rob[x][PREVIOUS], slot_rob[x][p]));
+            end
+          end
+          // Every live entry of the other strand younger than a head that
+          // has been passed
+          if ((pass_count != '0) && slot_live[Y][p]) begin
+            assert (rob_younger(head_rob[x], slot_rob[Y][p]));
           end
         end
       end
