@@ -257,8 +257,11 @@ tests/mutants/prove_lookup_turn.sh; run record 13 gives its results. The
 equivalence checker finds the mutant lane not equal to the clean lane at
 ``STRANDS`` = 2 when the lane's inputs are free. Under the dispatch rules
 (program order into the strands) a bounded check found no difference in 23
-clock cycles from reset, and the unbounded proof was not decided, so at two
-strands the mutant is neither killed nor proven equivalent: open. PB-9 and
+clock cycles from reset, and the unbounded proof was not decided. A model
+with one step a cycle (tests/mutants/prove_lookup_turn_single.sh, clock
+gates taken as enables) reaches 24 cycles, and its unbounded proofs by
+induction and by PDR were not decided either. So at two strands the mutant
+is neither killed nor proven equivalent: open. PB-9 and
 PB-10 do not kill it at four strands; PB-12 (holding head at the bound, its
 operand woken while an older waiting head's operand stays out) does, at
 three and four strands, and passes on the clean lane.

@@ -123,7 +123,18 @@ views are unchanged. What changed and why:
 * ``make signoff`` runs ``--release`` on both variants and ends in an error
   from ``check-density``, which stays open.
 
-Runs: record 14. The frozen block passes the whole release sign-off from a
-clean clone (run 19, commit 269981a). Not done in this release: the late
-change's whole sign-off on commit 4c9df0c, CI on that commit, and a
-decided proof for the lookup-turn mutant at 2 strands.
+* The lookup turn's property is also checked in a one-clock model of the
+  lane (``tests/mutants/prove_lookup_turn_single.sh``, record 13), which
+  reaches 24 cycles from reset under the dispatch rules.
+
+Runs: record 14. ``make signoff`` in a clean clone of commit bbca0f9 ends in
+SIGNOFF PASS on both variants with ``--release`` (run 21, frozen block, 29
+passed; run 22, late change, 32 passed; records equal to ``signoff.csv``)
+and then in the error of ``check-density``, which stays open. CI
+(``.ci/run``) passed on a fresh clone of commit 0f75aa2 with an empty HOME
+(466 s).
+
+Not done in this release: a decided proof for the lookup-turn mutant at 2
+strands. It is killed at 3 and 4 strands; at 2 strands it is neither killed
+nor proven equivalent (free inputs: unequal; dispatch rules: bounded checks
+of 23 and 24 cycles pass, the unbounded proofs were not decided).

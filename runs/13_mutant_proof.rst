@@ -44,6 +44,46 @@ commit 5a9ab7f (the lane RTL is unchanged since).
   bench,mutants,coverage``, no sign-off; bench 16 of 16, coverage 3 of 3,
   mutants 2 of 2 passed) still lists survivor 6.
 
+One-clock model (commit 0f75aa2)
+--------------------------------
+
+``tests/mutants/prove_lookup_turn_single.sh`` checks the same property in
+a model where each clock gate is the enable of its flip-flops
+(``tests/mutants/ungate_clock_gates.py``: 6 gates, 88 flip-flops), so that
+a step is a clock cycle, and where the heads' ready bits and the payload
+SRAM's read data are free in every cycle (more behaviour than the lane has,
+so a pass holds for the lane). Its unbounded proof reads the facts of
+``SLOT_FACTS``: those of ``STRENGTHEN`` with each SRAM word read at a fixed
+address. A first build of this model kept the two-step model's clock
+assumption; every assumption was then unsatisfiable after the first cycle
+and a k-induction and a PDR run of that build passed within seconds. The
+cover check, which found no trace, showed the fault; the assumption is now
+left out of the one-clock model (``SINGLE_CLOCK`` in ``formal_seq.v``), and
+the script runs the cover check before any proof. Results of a run on the
+sources of ``make eco-src`` at commit 0f75aa2 (``BMC_DEPTH=24 PROVE_SECONDS=1500``, ``results.txt``)::
+
+  PASS  models: 6 clock gates, 88 flip-flops moved to enables
+  PASS  sby cover_order      PASS          9 s  dispatch rules: a block with both heads valid is reached (reached cover statement lane_turn_check._witness_.check_1050, cycle 19)
+  PASS  sby bmc_clean_free   FAIL          7 s  clean lane, free inputs: the turn narrows a waiting head's lookup (failed assertion lane_turn_check._witness_.check_1006, cycle 19)
+  PASS  sby bmc_block_mask   FAIL          8 s  block-mask mutant, dispatch rules: the check finds the fault (failed assertion lane_turn_check._witness_.check_1044, cycle 19)
+  PASS  sby bmc_clean_order  PASS         45 s  clean lane, dispatch rules, 24 cycles from power-up
+  PASS  sby bmc_slot_facts   PASS         24 s  the slot facts hold for 12 cycles from power-up
+  OPEN  sby prove_induction  UNDECIDED  1500 s  clean lane, dispatch rules, unbounded (slot facts): not decided, so the property holds only up to the bound above
+  OPEN  sby prove_pdr        UNDECIDED  1500 s  clean lane, dispatch rules, unbounded (slot facts): not decided, so the property holds only up to the bound above
+
+The one-clock model finds the same failures at cycle 19 that the two-step
+model found at step 37, reaches the bound one cycle further, and its two
+unbounded proofs were not decided in 1,500 s each. The script now exits 2
+when a proof is undecided; the script of commit 0f75aa2, which made the run
+above, set no exit code for the OPEN lines. Tries outside the script, all
+ended or stopped undecided: the two-step model with the slot facts (SMT arrays and
+bit-level SRAM words), ABC's pdr, dprove and interpolation on the folded
+model with all facts merged into one output, and a 30-cycle bounded check
+of the one-clock model (stopped after 60 minutes). ABC's induction finds a
+counterexample to induction within a second on the folded model, but its
+flip-flops could not be mapped back to names, so which fact fails to carry
+over was not found.
+
 Status: killed at 3 and 4 strands by PB-12. At 2 strands neither killed nor
 proven equivalent: open, listed in the README.
 

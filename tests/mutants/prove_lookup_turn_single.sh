@@ -37,9 +37,10 @@
 #   bmc_slot_facts     the facts of SLOT_FACTS for 12 cycles: must pass
 #   prove_induction    SLOT_FACTS and the property, by induction (2 steps)
 #   prove_pdr          the same, by property-directed reachability
-# The two proofs pass, fail or stay undecided (OPEN); the script exits 1
+# The two proofs pass, fail or stay undecided (OPEN). The script exits 1
 # when a check gives another answer than the one it must give, when a
-# proof fails, or when a tool cannot run. An undecided proof is not a pass.
+# proof fails, or when a tool cannot run; else 2 when a proof is undecided,
+# since an undecided proof is not a pass; 0 only when both proofs pass.
 
 set -u
 
@@ -173,7 +174,8 @@ for proof in prove_induction:2:"smtbmc yices" prove_pdr:-:"abc pdr"; do
   case "$word" in
     PASS) result "PASS  $text" ;;
     FAIL) result "FAIL  $text"; status=1 ;;
-    *) result "OPEN  $text: not decided, so the property holds only up to the bound above" ;;
+    *) result "OPEN  $text: not decided, so the property holds only up to the bound above"
+       [ "$status" = 1 ] || status=2 ;;
   esac
 done
 
