@@ -79,10 +79,12 @@ above, set no exit code for the OPEN lines. Tries outside the script, all
 ended or stopped undecided: the two-step model with the slot facts (SMT arrays and
 bit-level SRAM words), ABC's pdr, dprove and interpolation on the folded
 model with all facts merged into one output, and a 30-cycle bounded check
-of the one-clock model (stopped after 60 minutes). ABC's induction finds a
-counterexample to induction within a second on the folded model, but its
-flip-flops could not be mapped back to names, so which fact fails to carry
-over was not found.
+of the one-clock model (stopped after 60 minutes). ABC's one-step
+induction on the folded model finds a counterexample within a second; read
+back through the model's map, its state is all zeros and its only inputs
+set are power-up values of registers without reset, which the AIGER model
+takes only in its first cycle, so it does not show a fact of the lane that
+fails to carry over. Two-step induction by ABC gave no answer in 600 s.
 
 Status: killed at 3 and 4 strands by PB-12. At 2 strands neither killed nor
 proven equivalent: open, listed in the README.
