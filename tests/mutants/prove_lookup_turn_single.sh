@@ -11,7 +11,11 @@
 #
 # Environment: BMC_DEPTH (default 30), the clock cycles of the bounded check
 # under the dispatch rules; PROVE_SECONDS (default 1800), the time given to
-# each unbounded proof. Every tool runs on one thread, one at a time.
+# each question of the unbounded proof; JOBS (default 6), the questions
+# solved at a time; SBY_PROOFS=1 also runs SBY's k-induction and PDR on the
+# same facts (each then gets PROVE_SECONDS; neither was decided in 1,500 s
+# in record 13, so they are left out by default). Every other tool runs on
+# one thread, one at a time.
 #
 # The property is that of tests/mutants/lane_turn_check.sv (CHECK_ALLOW):
 # the lookup turn never narrows a waiting head's lookup request, so that a
@@ -35,12 +39,22 @@
 #   bmc_clean_order    the clean lane under the dispatch rules for
 #                      BMC_DEPTH cycles from reset: must pass
 #   bmc_slot_facts     the facts of SLOT_FACTS for 12 cycles: must pass
-#   prove_induction    SLOT_FACTS and the property, by induction (2 steps)
-#   prove_pdr          the same, by property-directed reachability
-# The two proofs pass, fail or stay undecided (OPEN). The script exits 1
-# when a check gives another answer than the one it must give, when a
-# proof fails, or when a tool cannot run; else 2 when a proof is undecided,
-# since an undecided proof is not a pass; 0 only when both proofs pass.
+#   induction_facts    SLOT_FACTS and the property by 1-induction, one
+#                      assertion at a time (tests/mutants/aiger_induction.py
+#                      on the AIGER model that SBY's own script writes):
+#                      the assumptions must leave a step to take, the
+#                      initial states must keep every assertion, and no
+#                      state that keeps them all may break one in the next
+#                      cycle: must pass
+#   induction_block_mask
+#                      the same on the block-mask mutant's lane: must fail
+#                      (the induction check is seen to find a fault)
+#   prove_induction    with SBY_PROOFS=1: SBY's k-induction (2 steps)
+#   prove_pdr          with SBY_PROOFS=1: SBY's PDR
+# The script exits 1 when a check gives another answer than the one it
+# must give, or when a tool cannot run; else 2 when a question of the
+# induction or an SBY proof is undecided, since an undecided proof is not a
+# pass; 0 when the property is proved.
 
 set -u
 
@@ -48,6 +62,8 @@ cd "$(dirname "$0")/../.."
 snapshot=${1:-build/eco/src}
 bmc_depth=${BMC_DEPTH:-30}
 prove_seconds=${PROVE_SECONDS:-1800}
+jobs=${JOBS:-6}
+sby_proofs=${SBY_PROOFS:-0}
 
 mkdir -p build/mutant_proof_single
 out=$(realpath build/mutant_proof_single)
@@ -108,7 +124,8 @@ EOT
 
 for m in order:"-D CHECK_ALLOW -D PROGRAM_ORDER" free:"-D CHECK_ALLOW" \
          block_mask:"-D CHECK_ALLOW -D PROGRAM_ORDER -D LANE_MODULE=isu_lane_bm" \
-         facts:"-D CHECK_ALLOW -D PROGRAM_ORDER -D SLOT_FACTS"; do
+         facts:"-D CHECK_ALLOW -D PROGRAM_ORDER -D SLOT_FACTS" \
+         facts_block_mask:"-D CHECK_ALLOW -D PROGRAM_ORDER -D SLOT_FACTS -D LANE_MODULE=isu_lane_bm"; do
   message=$(model "${m%%:*}" "${m#*:}") || { result "model ${m%%:*}  FAIL  $message"; exit 1; }
 done
 result "PASS  models: $(cat "$work/order.ungate.log")"
@@ -165,19 +182,64 @@ line bmc_clean_order "$word" PASS "clean lane, dispatch rules, $bmc_depth cycles
 word=$(task bmc_slot_facts bmc 12 "abc bmc3" facts 3600)
 line bmc_slot_facts "$word" PASS "the slot facts hold for 12 cycles from power-up"
 
-for proof in prove_induction:2:"smtbmc yices" prove_pdr:-:"abc pdr"; do
-  name=${proof%%:*}
-  rest=${proof#*:}
-  word=$(task "$name" prove "${rest%%:*}" "${rest#*:}" facts "$prove_seconds")
-  text=$(printf 'sby %-16s %-9s %5s s  %s' "$name" "$word" "$(cat "$work/$name.seconds")" \
-    "clean lane, dispatch rules, unbounded (slot facts)")
-  case "$word" in
-    PASS) result "PASS  $text" ;;
-    FAIL) result "FAIL  $text"; status=1 ;;
-    *) result "OPEN  $text: not decided, so the property holds only up to the bound above"
-       [ "$status" = 1 ] || status=2 ;;
-  esac
-done
+# aiger NAME: NAME.aag and NAME.map, the AIGER model of NAME.json with
+# named assertions (tests/mutants/aiger_model.sh)
+aiger() {
+  printf 'read_json %s.json\nhierarchy -top lane_turn_check\nopt_clean\nprep -top lane_turn_check\n' "$1" \
+    > "$work/$1.front.ys"
+  sh tests/mutants/aiger_model.sh "$work" "$1" one
+}
+
+# induction NAME MODEL: 1-induction of MODEL's AIGER; prints the tool's
+# exit code and leaves its summary line in NAME.summary
+induction() {
+  message=$(aiger "$2") || { echo "model $message" > "$work/$1.summary"; echo 1; return; }
+  start=$(date +%s)
+  python3 tests/mutants/aiger_induction.py "$work/$2.aag" "$work/$2.map" 1 "$work/$1" "$jobs" "$prove_seconds" \
+    > "$work/$1.out" 2>&1
+  code=$?
+  echo "$(( $(date +%s) - start ))" > "$work/$1.seconds"
+  tail -n 1 "$work/$1.out" > "$work/$1.summary"
+  echo "$code"
+}
+
+code=$(induction induction_facts facts)
+text=$(printf 'ind %-16s exit %s %5s s  %s' induction_facts "$code" "$(cat "$work/induction_facts.seconds" 2>/dev/null)" \
+  "clean lane, dispatch rules, unbounded: $(cat "$work/induction_facts.summary")")
+case "$code" in
+  0) result "PASS  $text" ;;
+  2) result "OPEN  $text: not decided, so the property holds only up to the bound above"
+     [ "$status" = 1 ] || status=2 ;;
+  *) result "FAIL  $text"; status=1 ;;
+esac
+
+code=$(induction induction_block_mask facts_block_mask)
+first=$(awk -F '\t' '$1 == "FAIL" && $3 == "sat" { print $2 " " $5; exit }' "$work/induction_block_mask/results.tsv" 2>/dev/null)
+text=$(printf 'ind %-16s exit %s %5s s  %s' induction_block_mask "$code" \
+  "$(cat "$work/induction_block_mask.seconds" 2>/dev/null)" \
+  "block-mask mutant, dispatch rules: the induction finds a fault (${first:-no trace}): $(cat "$work/induction_block_mask.summary")")
+if [ "$code" = 1 ] && [ -n "$first" ]; then
+  result "PASS  $text"
+else
+  result "FAIL  $text; a trace needed"
+  status=1
+fi
+
+if [ "$sby_proofs" = 1 ]; then
+  for proof in prove_induction:2:"smtbmc yices" prove_pdr:-:"abc pdr"; do
+    name=${proof%%:*}
+    rest=${proof#*:}
+    word=$(task "$name" prove "${rest%%:*}" "${rest#*:}" facts "$prove_seconds")
+    text=$(printf 'sby %-16s %-9s %5s s  %s' "$name" "$word" "$(cat "$work/$name.seconds")" \
+      "clean lane, dispatch rules, unbounded (slot facts)")
+    case "$word" in
+      PASS) result "PASS  $text" ;;
+      FAIL) result "FAIL  $text"; status=1 ;;
+      *) result "OPEN  $text: not decided by this engine"
+         [ "$status" = 1 ] || status=2 ;;
+    esac
+  done
+fi
 
 echo "results in $results"
 exit $status
