@@ -453,13 +453,15 @@ bench() {
   echo $?
 }
 
+# bench_line LABEL STRANDS VARIANT: the result lines of a bench run
 bench_line() {
+  [ -f "$out/bench_$3_s$2.out" ] || { result "FAIL  bench $1, $2 strands: no output"; bad; return; }
   while IFS= read -r line; do
     case "$line" in
       test=*) result "      bench $1, $2 strands: $line" ;;
       "    "*) result "      $line" ;;
     esac
-  done < "$out/bench_$1_s$2.out"
+  done < "$out/bench_$3_s$2.out"
 }
 
 mut4=$(bench mut 4)
@@ -470,7 +472,9 @@ mut2=$(bench mut 2)
 bench_line mutant 2 mut
 
 # The mutant is killed at 4 strands when an entry fails on it and passes on
-# the clean copy; entries that fail on both say nothing of the mutant
+# the clean copy; entries that fail on both say nothing of the mutant (the
+# review run's table walk is written for the built 8 strands a cluster and
+# fails rule P2 on the clean copy at 4 strands)
 killed=""
 for entry in test=review,bound test=bound; do
   m=$(grep "^$entry " "$out/bench_mut_s4.out" | awk '{print $2}')
