@@ -260,8 +260,13 @@ equivalence checker finds the mutant lane not equal to the clean lane at
 clock cycles from reset, and the unbounded proof was not decided. A model
 with one step a cycle (tests/mutants/prove_lookup_turn_single.sh, clock
 gates taken as enables) reaches 24 cycles, and its unbounded proofs by
-induction and by PDR were not decided either. So at two strands the mutant
-is neither killed nor proven equivalent: open. PB-9 and
+induction and by PDR were not decided either. Asked one assertion at a
+time (tests/mutants/aiger_induction.py), the property with its slot facts
+is 1-inductive in both models, and with the mutant keeping the property
+for all inputs and two lanes that keep it being equal, the mutant lane
+equals the clean lane under the dispatch rules, with no bound. So at two
+strands the mutant is proven equivalent under the dispatch rules, and not
+with free inputs, which the sign-off mutants check takes. PB-9 and
 PB-10 do not kill it at four strands; PB-12 (holding head at the bound, its
 operand woken while an older waiting head's operand stays out) does, at
 three and four strands, and passes on the clean lane.

@@ -126,6 +126,16 @@ views are unchanged. What changed and why:
 * The lookup turn's property is also checked in a one-clock model of the
   lane (``tests/mutants/prove_lookup_turn_single.sh``, record 13), which
   reaches 24 cycles from reset under the dispatch rules.
+* The lookup-turn mutant at 2 strands is proven equivalent under the
+  dispatch rules, with no bound: the property with its slot facts is
+  1-inductive in the one-clock and the two-step model, each of its 213
+  assertions a question of its own to a SAT solver
+  (``tests/mutants/aiger_model.sh``, ``tests/mutants/aiger_induction.py``,
+  run by both proof scripts; the same induction finds the block-mask
+  mutant). With the mutant keeping the property for all inputs and two
+  lanes that keep it being equal, the lanes are equal under the dispatch
+  rules (record 13). With free inputs they are not, so the sign-off
+  mutants check still lists the mutant.
 
 Runs: record 14. ``make signoff`` in a clean clone of commit bbca0f9 ends in
 SIGNOFF PASS on both variants with ``--release`` (run 21, frozen block, 29
@@ -134,7 +144,6 @@ and then in the error of ``check-density``, which stays open. CI
 (``.ci/run``) passed on a fresh clone of commit 0f75aa2 with an empty HOME
 (466 s).
 
-Not done in this release: a decided proof for the lookup-turn mutant at 2
-strands. It is killed at 3 and 4 strands; at 2 strands it is neither killed
-nor proven equivalent (free inputs: unequal; dispatch rules: bounded checks
-of 23 and 24 cycles pass, the unbounded proofs were not decided).
+Found and listed in this release: the review run's table walk is written
+for the built eight strands a cluster and fails rule P2 on the clean lane
+at 4 strands (record 13); 4 strands is not built.

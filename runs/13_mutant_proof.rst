@@ -86,8 +86,114 @@ set are power-up values of registers without reset, which the AIGER model
 takes only in its first cycle, so it does not show a fact of the lane that
 fails to carry over. Two-step induction by ABC gave no answer in 600 s.
 
-Status: killed at 3 and 4 strands by PB-12. At 2 strands neither killed nor
-proven equivalent: open, listed in the README.
+Unbounded proof by 1-induction (commits b28e03d and a6d7901)
+-------------------------------------------------------------
+
+The solvers above took the induction question whole: can a state that
+keeps all 213 assertions of the facts model (the facts of ``SLOT_FACTS``
+and the property) break any of them one step later. Taken one assertion at
+a time, each such question is answered by a SAT solver within minutes.
+``tests/mutants/aiger_model.sh`` writes the AIGER model by the steps that
+SBY 0.68 itself runs for its AIGER engines (with Yosys 0.69), in ASCII and
+without ``-zinit``, and names each assertion by its line in
+``lane_turn_check.sv``. ``tests/mutants/aiger_induction.py`` turns the model
+into CNF and asks Yices 2.7.0's SAT solver (``yices-sat``), one question a
+file:
+
+* frames: two steps from any state, the assumptions in both and no
+  assertion broken in the first: must be satisfiable (the assumptions leave
+  a step to take, so the answers below are not empty);
+* base: the initial states, under the assumptions, break no assertion: must
+  be unsatisfiable;
+* step j, for each of the 213 assertions: a state that keeps every
+  assertion and the assumptions, then assertion j broken one step later:
+  must be unsatisfiable.
+
+All three together make the assertions 1-inductive, so they hold in every
+state reachable under the assumptions, with no bound. An undecided question
+(time limit) makes the script exit 2, a satisfiable one exit 1. Both proof
+scripts run it on the clean lane and, as the check's own failing case, on
+the block-mask mutant's lane, where it must find a broken assertion.
+
+Results. One-clock model, ``prove_lookup_turn_single.sh`` at commit b28e03d
+(``BMC_DEPTH=24 PROVE_SECONDS=900 JOBS=4``, sources of ``make eco-src``,
+``results.txt``; the script is the same at commit a6d7901)::
+
+  PASS  models: 6 clock gates, 88 flip-flops moved to enables
+  PASS  sby cover_order      PASS          9 s  dispatch rules: a block with both heads valid is reached (reached cover statement lane_turn_check._witness_.check_1050, cycle 19)
+  PASS  sby bmc_clean_free   FAIL          7 s  clean lane, free inputs: the turn narrows a waiting head's lookup (failed assertion lane_turn_check._witness_.check_1006, cycle 19)
+  PASS  sby bmc_block_mask   FAIL          8 s  block-mask mutant, dispatch rules: the check finds the fault (failed assertion lane_turn_check._witness_.check_1044, cycle 19)
+  PASS  sby bmc_clean_order  PASS         43 s  clean lane, dispatch rules, 24 cycles from power-up
+  PASS  sby bmc_slot_facts   PASS         29 s  the slot facts hold for 12 cycles from power-up
+  PASS  ind induction_facts  exit 0   247 s  clean lane, dispatch rules, unbounded: 1-induction of 213 assertions: 215 answers as needed, 0 not, 0 undecided in 900 s
+  PASS  ind induction_block_mask exit 1   209 s  block-mask mutant, dispatch rules: the induction finds a fault (step 13 check_2_line397): 1-induction of 213 assertions: 212 answers as needed, 3 not, 0 undecided in 900 s
+
+On the block-mask mutant the three satisfiable questions are the mask facts
+of lines 397 and 398 and the property itself (line 182). Two-step model,
+step 3 of ``prove_lookup_turn.sh`` at commit a6d7901 (``PROVE_SECONDS=900
+THREADS=4``; the clock gates are latches, a step is half a cycle, the
+heads' ready logic is the lane's own)::
+
+  PASS  register list: 39 registers and latches, all coupled but the SRAM models' read data
+  PASS  sby allow_clean_free       FAIL          5 s  clean lane, all inputs: the turn narrows a waiting head's lookup request (failed assertion lane_turn_check._witness_.check_1006, step 37)
+  PASS  sby allow_mut_free         PASS          3 s  mutant lane, all inputs, unbounded: the turn never narrows it
+  PASS  sby compose_free           PASS         50 s  two lanes that keep it are equal, all inputs, unbounded
+  PASS  sby allow_clean_order_cover PASS         15 s  clean lane, dispatch rules: a block with both heads valid is reached (reached cover statement lane_turn_check._witness_.check_1050, step 37)
+  PASS  sby allow_clean_order_bmc  PASS        138 s  clean lane, dispatch rules, 46 steps (23 clock cycles from power-up)
+  PASS  sby allow_bm_order_bmc     FAIL          6 s  block-mask mutant, dispatch rules: the check finds the fault (failed assertion lane_turn_check._witness_.check_1044, step 37)
+  PASS  ind allow_clean_order_induction exit 0   412 s  clean lane, dispatch rules, unbounded (slot facts): 1-induction of 213 assertions: 215 answers as needed, 0 not, 0 undecided in 900 s
+  PASS  ind allow_bm_order_induction exit 1   390 s  block-mask mutant, dispatch rules: the induction finds a fault: 1-induction of 213 assertions: 212 answers as needed, 3 not, 0 undecided in 900 s (first trace: step 209 check_2_line397)
+
+The other steps of that run gave the results of the runs above: eqcheck
+with free inputs finds the mutant lane unequal (285 s; the clean netlist
+control equal, the block-mask mutant unequal), the lane-pair simulations
+differ at 2 and 4 strands with equal controls, and the bench at 4 strands
+kills the mutant on ``+test=bound`` (passes on the clean copy) while it
+passes at 2 strands. The script exits 1, as it must while the
+free-input equivalence fails. Commit a6d7901 also mended the script's
+printing of the mutant's bench lines at 4 strands, which a wrong file name
+had left out (the kill itself was judged from the right files).
+
+Outside the scripts, the step question of the property (line 182) of the
+one-clock model (built by hand by the same steps, before the script had
+them) was written as one CNF file and given to Z3 4.13.3
+(``z3 -dimacs``): unsatisfiable, as Yices found. The sentence above on
+ABC's one-step induction is wrong in its reading: ABC's ``ind -F 1``
+unrolls a single frame and assumes nothing of an earlier one, so what it
+returns is any state that breaks an assertion, not a counterexample to
+induction. With ``-F 2`` it gave no answer in 600 s on the one-output
+model.
+
+What this proves, at ``STRANDS`` = 2, from reset, with the lane's inputs
+under the dispatch rules (``PROGRAM_ORDER``: a write goes to an existing
+strand that is not full, its ROB index follows the last write's and each
+valid head's by 1 to 127; tags below 160; ``scan_en`` 0):
+
+1. the clean lane keeps the property (the lookup turn never narrows a
+   waiting head's lookup request): the inductions above, in both models;
+2. the mutant lane keeps it with all inputs free (``allow_mut_free``, PDR);
+3. two lanes that both keep it are equal in outputs, lane clocks and SRAM
+   pins, with all inputs free (``compose_free``, PDR, two-step model).
+
+So under the dispatch rules the lookup-turn reset mutant's lane is equal to
+the clean lane, with no bound: the mutant is proven equivalent there. With
+free inputs it is not: eqcheck finds the lanes unequal, and the clean lane
+breaks the property at cycle 19 when writes ignore program order. That the
+block's steering keeps the dispatch rules in every lane is not part of
+this proof; the payload SRAM's read data are free in both models.
+
+Status: killed at 3 and 4 strands by PB-12; at the built 2 strands proven
+equivalent under the dispatch rules (unbounded, both models). The sign-off
+mutants check, whose own proof takes every input free, still lists it as a
+survivor.
+
+A probe at 4 strands found one weakness of the bench, listed here: the
+review run's table walk (``scenario_table_walk``) is written for the built
+eight strands a cluster and fails rule P2 on the clean lane at 4 strands
+(``prove_lookup_turn.sh``, step 4). Whether the design at 4 strands or
+only the scenario's set-up is the cause was not examined; ``STRANDS`` = 4
+is not built, and the kill at 4 strands is judged on ``+test=bound``,
+which passes on the clean lane.
 
 Issue-set mutant of isu_inflight (survivor 22)
 ==============================================

@@ -59,3 +59,25 @@ Record 14: runs of release 1.0.1
   Commit bbca0f9 holds the same sources, flow, configuration and bench as
   commit 4c9df0c; the commits after it change records, documents and the
   lookup-turn proof scripts in ``tests/mutants/`` only.
+* Runs 23 and 24: ``make signoff`` in a clean clone of commit d7231d0 with
+  ``build/`` a link to an empty cache folder (23:00 to 00:41; the two
+  sign-off runs one after the other, proof scripts of record 13 running
+  beside them on other cores). ``make`` rebuilt synthesis, both layouts,
+  the views and the picture, then:
+
+  - Run 23, ``signoff run --release`` of the frozen block: SIGNOFF PASS, 29
+    passed; not applicable frozen, antenna, rebuilt, levels, faults; lock
+    2 of 2, record 18 of 18.
+  - Run 24, ``signoff run -D variant=eco --release`` of the late change:
+    SIGNOFF PASS, 32 passed; not applicable antenna, levels; lock 2 of 2,
+    rebuilt 5 of 5, frozen 4 of 4, faults 1 of 1, record 19 of 19, mutants
+    2 of 2 with survivor 6 listed.
+  - Own checks after them: as for runs 21 and 22 (``check-density`` fails,
+    ``make`` ends in ``Error 2``; ``test-eco-frozen`` shows its bad cases
+    failing).
+
+  Figures as printed: setup +48.798 ps and hold +2.592 ps, power 114.85 mW,
+  77,940 cells (run 23); setup +48.77 ps, hold +2.461 ps, power 115.02 mW,
+  77,764 cells, ``bench_dispatch_blocked_per_kcycle`` 272 (run 24), equal
+  to those of runs 21 and 22. Commit d7231d0 has the sources, flow,
+  configuration and bench of commit bbca0f9.

@@ -38,6 +38,8 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 20    4c9df0c / 4c9df0c      checks (6)     --        --        --       --        --     --
 21    bbca0f9 / bbca0f9      release (6)    --        --        --       --        --     --
 22    bbca0f9 / bbca0f9      release (6)    --        --        --       --        --     --
+23    d7231d0 / d7231d0      release (6)    --        --        --       --        --     --
+24    d7231d0 / d7231d0      release (6)    --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -51,7 +53,7 @@ SIGNOFF PASS (``11_release.rst``). Note 6: runs 16 to 22 are those of
 release 1.0.1 (``14_release_101.rst``): 17 and 19 SIGNOFF PASS on the frozen
 block from clean clones, 18 gave no verdict, 16 and 20 are partial runs; 21
 (frozen block) and 22 (late change) are the two sign-off runs of one ``make
-signoff`` from a clean clone, both SIGNOFF PASS.
+signoff`` from a clean clone, both SIGNOFF PASS, as are 23 and 24.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their

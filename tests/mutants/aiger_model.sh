@@ -12,7 +12,7 @@
 #             multi (SBY's 'multiclock on': clock edges are modelled as
 #             data, a step is half a clock cycle)
 #
-# The steps after the front script are those that SBY 0.69 writes for its
+# The steps after the front script are those that SBY 0.68 writes for its
 # AIGER engines (its design, prep and AIGER scripts), with two changes: the
 # AIGER file is ASCII and written without -zinit, so that a latch without
 # an initial value stays uninitialized and the map gives every wire's
