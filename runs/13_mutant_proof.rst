@@ -111,7 +111,12 @@ file:
 
 All three together make the assertions 1-inductive, so they hold in every
 state reachable under the assumptions, with no bound. An undecided question
-(time limit) makes the script exit 2, a satisfiable one exit 1. Both proof
+(time limit) makes the script exit 2, a satisfiable one exit 1. On four
+hand-written AIGER cases (``tests/cases/induction/``,
+``tests/mutants/test_aiger_induction.sh``) the check passes the inductive
+one and fails the other three, each on its own question: a property that
+holds but is not 1-inductive (step), constraints that never hold (frames)
+and an initial state that breaks the assertion (base). Both proof
 scripts run it on the clean lane and, as the check's own failing case, on
 the block-mask mutant's lane, where it must find a broken assertion.
 

@@ -26,9 +26,12 @@
 # The assertions, all together, are then K-inductive: they hold in every
 # state reachable under the constraints. One line per question goes to
 # WORKDIR/results.tsv. Exit 0 when every answer is the one needed; 1 when
-# an answer is the other one (a trace exists) or a tool cannot run; 2 when
+# an answer is the other one (then the induction proves nothing: a state
+# breaks an assertion, or the constraints leave no step) or a tool cannot
+# run; 2 when
 # a question is undecided (time limit), since an undecided proof is not a
-# pass.
+# pass. tests/mutants/test_aiger_induction.sh runs it on hand-written cases
+# (tests/cases/induction/) that must pass and fail.
 
 import os
 import re
@@ -158,6 +161,8 @@ def main():
         raise SystemExit(__doc__ or 'usage: aiger_induction.py MODEL.aag MODEL.map K WORKDIR JOBS SECONDS')
     aag, map_path, depth, workdir, jobs, seconds = sys.argv[1:]
     depth, jobs, seconds = int(depth), int(jobs), int(seconds)
+    if depth < 1 or jobs < 1 or seconds < 1:
+        raise SystemExit('K, JOBS and SECONDS must be 1 or more (a time limit of 0 would be none)')
     os.makedirs(workdir, exist_ok=True)
     model = read_aiger(aag)
     names = assertion_names(model, map_path)
