@@ -137,12 +137,16 @@ views are unchanged. What changed and why:
   rules (record 13). With free inputs they are not, so the sign-off
   mutants check still lists the mutant.
 
-Runs: record 14. ``make signoff`` in a clean clone of commit bbca0f9 ends in
+Runs: record 14. The release commit is e34838d: ``make signoff`` in a
+clean clone of it ends in SIGNOFF PASS on both variants with ``--release``
+(run 25, frozen block, 29 passed; run 26, late change, 32 passed; records
+equal to ``signoff.csv``), as it did on commit d7231d0 (runs 23 and 24).
+``make signoff`` in a clean clone of commit bbca0f9 ends in
 SIGNOFF PASS on both variants with ``--release`` (run 21, frozen block, 29
 passed; run 22, late change, 32 passed; records equal to ``signoff.csv``)
 and then in the error of ``check-density``, which stays open. CI
-(``.ci/run``) passed on a fresh clone of commit 0f75aa2 with an empty HOME
-(466 s).
+(``.ci/run``) passed on fresh clones with an empty HOME of commit 0f75aa2
+(466 s) and of commit e34838d (467 s).
 
 Found and listed in this release: the review run's table walk is written
 for the built eight strands a cluster and fails rule P2 on the clean lane

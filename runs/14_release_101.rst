@@ -81,3 +81,34 @@ Record 14: runs of release 1.0.1
   77,764 cells, ``bench_dispatch_blocked_per_kcycle`` 272 (run 24), equal
   to those of runs 21 and 22. Commit d7231d0 has the sources, flow,
   configuration and bench of commit bbca0f9.
+* Runs 25 and 26: ``make signoff`` in a clean clone of commit e34838d, the
+  release commit of 1.0.1, with ``build/`` a link to an empty cache folder
+  (01:27 to 02:58; the two sign-off runs one after the other, CI of the
+  same commit running beside them for its first 8 minutes). ``make``
+  rebuilt synthesis, both layouts, the views and the picture, then:
+
+  - Run 25, ``signoff run --release`` of the frozen block: SIGNOFF PASS, 29
+    passed; not applicable frozen, antenna, rebuilt, levels, faults; lock
+    2 of 2, bench 16 of 16, mutants 2 of 2, record 18 of 18.
+  - Run 26, ``signoff run -D variant=eco --release`` of the late change:
+    SIGNOFF PASS, 32 passed; not applicable antenna, levels; lock 2 of 2,
+    rebuilt 5 of 5, frozen 4 of 4, faults 1 of 1, bench 16 of 16, mutants
+    2 of 2 with survivor 6 listed (proven equivalent under the dispatch
+    rules, record 13), record 19 of 19.
+  - Own checks after them: all pass but ``check-density`` (cluster 0 lanes
+    61.7%, cluster 1 lanes 61.1%, north west 60.0%, north east 60.7%);
+    ``make`` ends in ``make: *** [Makefile:102: signoff] Error 2``.
+    ``test-eco-frozen`` shows its two bad cases failing, as they must.
+
+  Excerpt of the two verdicts, as printed, and the figures read from their
+  ``report.json``::
+
+    SIGNOFF PASS helvellyn_isu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS helvellyn_isu-eco: 32 passed; not applicable: antenna, levels
+    base: setup_slack_ns 0.048798  hold_slack_ns 0.002592  power_mw 114.85  synth_cells 77940
+    eco:  setup_slack_ns 0.04877   hold_slack_ns 0.002461  power_mw 115.02  synth_cells 77764
+          bench_dispatch_blocked_per_kcycle 272
+
+  The figures equal those of runs 21 to 24 and the recorded rows of
+  ``signoff.csv``. The commits after e34838d change records and documents
+  only.

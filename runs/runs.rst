@@ -40,6 +40,8 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 22    bbca0f9 / bbca0f9      release (6)    --        --        --       --        --     --
 23    d7231d0 / d7231d0      release (6)    --        --        --       --        --     --
 24    d7231d0 / d7231d0      release (6)    --        --        --       --        --     --
+25    e34838d / e34838d      release (6)    --        --        --       --        --     --
+26    e34838d / e34838d      release (6)    --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -49,11 +51,12 @@ are recorded. Note 3: run 09 judged run 08's layout again. Note 4: runs 12
 and 13 judged run 11's layout again; run 12 ended with the session before
 its verdict, run 13 ends in SIGNOFF PASS. Note 5: runs 14 and 15 are
 ``signoff run --release`` on the layouts of runs 09 and 13; both end in
-SIGNOFF PASS (``11_release.rst``). Note 6: runs 16 to 22 are those of
+SIGNOFF PASS (``11_release.rst``). Note 6: runs 16 to 26 are those of
 release 1.0.1 (``14_release_101.rst``): 17 and 19 SIGNOFF PASS on the frozen
 block from clean clones, 18 gave no verdict, 16 and 20 are partial runs; 21
 (frozen block) and 22 (late change) are the two sign-off runs of one ``make
-signoff`` from a clean clone, both SIGNOFF PASS, as are 23 and 24.
+signoff`` from a clean clone, both SIGNOFF PASS, as are 23 and 24 (commit d7231d0) and 25 and 26
+(commit e34838d, the release commit).
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their
