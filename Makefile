@@ -56,6 +56,8 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/eco.mk
 -include flow/eco.mk
+-include flow/hold_classes.mk
+-include lp/lp.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
