@@ -55,6 +55,7 @@ $(PLACED_NETLIST): $(PNR_DIR)/7_place.odb tools/write_netlist.tcl
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_THREADS := 4
 EQUIV_JOB     := tools/equiv.yaml
+EQUIV_HINTS   ?= $(SYNTH_DIR)/hints
 
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
@@ -63,7 +64,7 @@ equiv: $(EQUIV_NETLIST)
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  2> $(EQUIV_DIR)/ref.log
 	python3 scripts/drop_output.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && timeout 3600 eqcheck --config job.yaml
