@@ -58,6 +58,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/hold_classes.mk
 -include lp/lp.mk
+-include tests/sram_gate/sram_gate.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -77,12 +78,25 @@ signoff-early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+# Release 1.0's level and the revision side by side, each with its own
+# build folders
+.PHONY: ci-base ci-lp
 ci:
+	$(MAKE) -j2 ci-base ci-lp
+
+ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) check-floorplan
+
+ci-lp:
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_lp_ci
+	$(MAKE) lp-place
+	$(MAKE) lp-signoff-early
+	$(MAKE) lp-equiv
+	$(MAKE) lp-check-floorplan
 
 # ------------------------------------------------------------------------------
 # Whole sign-off: layout to GDS, views, the sign-off command and own checks
@@ -91,17 +105,25 @@ ci:
 OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan check-scan-enable scan-shift reset-x
 ECO_CHECKS := test-eco-frozen check-eco-frozen eco-check-scan eco-scan-shift
 
-# The frozen block (base) and its late change (eco), whose views are handed
-# off, one sign-off run after the other (two at once do not fit in 47 GB);
-# the own checks run after both, and a failed one fails the target. The
-# runs take the release bars by default; SIGNOFF_RUN_FLAGS= runs the checks
-# alone, and --record renews runs/signoff.csv.
+# The frozen block (base), its late change (eco) and the low-power revision
+# (lp), one sign-off run after the other (two at once do not fit in 47 GB);
+# the own checks run after all three, and a failed one fails the target.
+# The runs take the release bars by default; SIGNOFF_RUN_FLAGS= runs the
+# checks alone, and --record renews runs/signoff.csv. signoff-lp runs the
+# revision alone; its frozen start is the late change's layout, which it
+# builds first.
 SIGNOFF_RUN_FLAGS ?= --release
 
-signoff: finish eco-finish eco-views eco-picture
+.PHONY: signoff-lp
+signoff: finish eco-finish eco-views eco-picture lp-finish lp-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_eco
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS)
+	signoff run $(LP_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_lp
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) $(LP_CHECKS)
+
+signoff-lp: eco-finish lp-finish lp-views
+	signoff run $(LP_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_lp
+	$(MAKE) -k $(LP_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_*

@@ -103,3 +103,19 @@ reason = "lockup latches where a scan chain passes from one clock's registers to
 patch = "tests/faults/pass_bound_removed.patch"
 build = "make lp-src"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Hand-off views, committed, against those that make lp-views has just built
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lp/helvellyn_isu.lef"
+built = "build/lp_views/helvellyn_isu.lef"
+
+[[rebuilt]]
+committed = "views/lp/helvellyn_isu_*.lib"
+built = "build/lp_views/helvellyn_isu_*.lib"
+
+[[rebuilt]]
+committed = "views/lp/helvellyn_isu.pins"
+built = "build/lp_views/helvellyn_isu.pins"
