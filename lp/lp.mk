@@ -64,7 +64,7 @@ lp-synth: $(LP_SYNTH_NETLIST)
 # they differ (lp/flow)
 # ------------------------------------------------------------------------------
 
-LP_PNR_DIR       := $(BUILD)/lp_pnr
+LP_PNR_DIR       ?= $(BUILD)/lp_pnr
 LP_FROZEN_DEF    := $(ECO_PNR_DIR)/final.def
 LP_PNR_ENV       := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(PNR_SDC) FROZEN_DEF=$(LP_FROZEN_DEF)
 
@@ -73,7 +73,7 @@ ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
 $(LP_FROZEN_DEF): $(ECO_PLACED_DB) $(ECO_NETLIST)
 	$(MAKE) eco-finish
 endif
-LP_COMMON        := $(PNR_COMMON) lp/flow/settings.tcl
+LP_COMMON        := $(PNR_COMMON) lp/flow/settings.tcl tools/pnr_options.tcl
 
 # Stage: name, input, script, extra scripts. The stages are left out of the
 # make that finishes the layout with release 1.0's stages (PNR_DIR set to

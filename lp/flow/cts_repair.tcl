@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source [file join [file dirname [info script]] settings.tcl]
+source tools/pnr_options.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -20,7 +21,7 @@ repair_timing -setup -setup_margin $post_tree_setup_margin
 # Delay cells give hold delay with one cell where buffers take two or
 # three. Only ends that miss the margin are padded.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $post_tree_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $post_tree_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement -max_displacement $max_displacement
 check_placement

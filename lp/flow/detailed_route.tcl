@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source [file join [file dirname [info script]] settings.tcl]
+source tools/pnr_options.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
@@ -22,7 +23,7 @@ unset_dont_use $hold_delay_cells
 repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -design_args [list -slew_margin $route_slew_margin] \
-  -hold_args [list -hold_missed_only]
+  -hold_args $hold_repair_options
 set_dont_use $hold_delay_cells
 
 # ----------------------------------------------------------------------------

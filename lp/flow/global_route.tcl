@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source [file join [file dirname [info script]] settings.tcl]
+source tools/pnr_options.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -24,7 +25,7 @@ report_worst_slack -min
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 repair_design -slew_margin $repair_slew_margin
 detailed_placement -max_displacement $max_displacement
