@@ -189,25 +189,29 @@ check-clocks: $(PNR_DIR)/9_cts_repair.odb $(PNR_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
 # Clock arrival at the SRAMs and at the registers that feed them and take
-# their read data, both variants, one corner a session, on sign-off's
-# parasitics of the runs that make signoff writes (build/signoff and
-# build/signoff_eco); give SRAM_CLOCK_SPEF_base and _eco another run's
-# parasitics folder to read that run's.
+# their read data, one corner a session, for release 1.0 (base), the late
+# change (eco) and the low-power revision (lp, whose SRAM ports each have a
+# clock gate of their own), on sign-off's parasitics of the runs that make
+# signoff writes (build/signoff, build/signoff_eco and build/signoff_lp);
+# give SRAM_CLOCK_SPEF_base, _eco or _lp another run's parasitics folder to
+# read that run's.
 # The layouts are no prerequisites, so that the report never rebuilds a
 # signed-off layout; the script fails on a missing input. Two sessions at
 # once (make -j2) keep within four threads. With SRAM_CLOCK_SPEF_base (or
-# _eco) set empty, the script extracts with the flow's rules instead; give
-# that run its own SRAM_CLOCK_DIR.
+# _eco, _lp) set empty, the script extracts with the flow's rules instead;
+# give that run its own SRAM_CLOCK_DIR.
 # ----------------------------------------------------------------------------
 
 SRAM_CLOCK_DIR       ?= build/sram_clock
 SRAM_CLOCK_CORNERS   := SS TT FF
-SRAM_CLOCK_VARIANTS  := base eco
+SRAM_CLOCK_VARIANTS  := base eco lp
 SRAM_CLOCK_THREADS   := 2
 SRAM_CLOCK_DB_base   ?= build/pnr/final.odb
 SRAM_CLOCK_DB_eco    ?= build/eco_pnr/final.odb
+SRAM_CLOCK_DB_lp     ?= build/lp_pnr/final.odb
 SRAM_CLOCK_SPEF_base ?= build/signoff/parasitics
 SRAM_CLOCK_SPEF_eco  ?= build/signoff_eco/parasitics
+SRAM_CLOCK_SPEF_lp   ?= build/signoff_lp/parasitics
 
 define sram_clock_report
 .PHONY: sram-clock-$(1)-$(2)

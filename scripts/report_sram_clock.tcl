@@ -22,6 +22,19 @@
 # with the least, mean and greatest arrival, and the worst hold and setup
 # slack of the paths into those pins, or out of rdata_out.
 #
+# Two clock structures are known, and any other is an error:
+#   shared  release 1.0: rclk and wclk on one net, fed from the lane clock
+#           gate through two buffers (sram_clock_trunk_N, sram_clock_leaf_N)
+#   gated   the low-power revision: each pin driven alone by its port's own
+#           clock gate (u_read_clock_gate or u_write_clock_gate in the SRAM
+#           wrapper), whose clock input hangs on the lane clock gate's tree,
+#           directly or through clock buffers
+# All SRAMs must have the same structure. For each pin the clock file gives
+# its arrival and clock slew (the greater of the rising and falling late
+# slews, as sign-off's clock slew check counts them) and, in the gated
+# structure, its gate, the gate's cell and the arrival at the gate's clock
+# input.
+#
 # Outputs in REPORT_DIR: VARIANT_CORNER_groups.csv, VARIANT_CORNER_clock.csv
 # and VARIANT_CORNER.txt (the same in fixed columns, with the arithmetic
 # of an SRAM clock at the registers' mean).
@@ -141,6 +154,11 @@ proc midway {pin_name} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Cell name without the library's part
+proc short_cell {master} {
+  return [string map {_ASAP7_75t_ _} $master]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -162,6 +180,12 @@ proc sta_name {name} {
 
 proc ps {seconds} {
   return [format %.2f [sta::time_sta_ui $seconds]]
+}
+
+# Late clock slew at a pin, the greater of rise and fall, in ps
+proc clock_slew {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
 }
 
 # Register clock pins by instance, the SRAMs apart
@@ -261,6 +285,61 @@ proc driver_of {net} {
   error "net [$net getName] has no driver"
 }
 
+# Stages from a net back through buffers to the first cell that is no
+# buffer, nearest first: instance, master, output centre, midway arrival at
+# the output, the net it drives
+proc clock_stages {net} {
+  set stages {}
+  while 1 {
+    set driver [driver_of $net]
+    set driver_inst [$driver getInst]
+    set driver_name [sta_name [$driver_inst getName]]
+    lappend stages [list $driver_name [[$driver_inst getMaster] getName] \
+      [centre [$driver getBBox]] [midway "$driver_name/[[$driver getMTerm] getName]"] $net]
+    if {![is_buffer $driver_inst]} {
+      return $stages
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+}
+
+# The lane clock gate that ends a list of stages, which must be the SRAM's
+# own lane's
+proc lane_gate_check {sram lane stages} {
+  set gate [lindex $stages end 0]
+  if {[string first "$lane.u_lane_gate." $gate] != 0} {
+    error "SRAM $sram: clock from $gate, not from the lane clock gate $lane.u_lane_gate.*"
+  }
+}
+
+# The gated structure: the pin's own clock gate, which must drive the pin
+# alone and hang on the lane clock gate's tree. Returns the gate, its cell,
+# the midway arrival at its clock input, the clock buffers between the lane
+# gate and it, and the stages from it back to the lane gate.
+proc port_gate {sram wrapper lane iterm gate_block} {
+  set pin [[$iterm getMTerm] getName]
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  set gate_inst [$driver getInst]
+  set gate [sta_name [$gate_inst getName]]
+  set master [[$gate_inst getMaster] getName]
+  if {[string first "$wrapper.$gate_block." $gate] != 0 || ![string match ICG* $master]
+      || [[$driver getMTerm] getName] ne "GCLK"} {
+    error "SRAM $sram: $pin driven by $gate/[[$driver getMTerm] getName] ($master), not by a clock gate $wrapper.$gate_block.*"
+  }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads != 1} {
+    error "SRAM $sram: the clock gate $gate of $pin drives $loads pins, not the pin alone"
+  }
+  set clock_input [$gate_inst findITerm CLK]
+  if {$clock_input eq "NULL" || [$clock_input getNet] eq "NULL"} {
+    error "SRAM $sram: the clock gate $gate of $pin has no clock input"
+  }
+  set stages [clock_stages [$clock_input getNet]]
+  lane_gate_check $sram $lane $stages
+  return [list $gate $master [midway $gate/CLK] [expr {[llength $stages] - 1}] $stages]
+}
+
 # Register clock pins on the tree below a net, through buffers
 proc tree_registers {net} {
   global register_clock
@@ -328,6 +407,8 @@ set groups {
 set group_rows {}
 set clock_rows {}
 set text_rows {}
+set structures {}
+set slews {}
 foreach inst $srams {
   set sram [sta_name [$inst getName]]
   if {[regexp {g_cluster\[(\d)\]\.u_cluster\.g_lane\[(\d)\]\.u_lane\.u_(tag|payload)_sram} $sram -> cluster lane kind]} {
@@ -345,29 +426,38 @@ foreach inst $srams {
   lassign [clock_arrival $sram/rclk] rclk_early rclk_late
   set wclk_mid [expr {($wclk_early + $wclk_late) / 2.0}]
   set rclk_mid [expr {($rclk_early + $rclk_late) / 2.0}]
-  if {[$wclk getNet] ne [$rclk getNet]} {
-    error "SRAM $sram: rclk and wclk on different nets"
-  }
+  set rclk_slew [clock_slew $sram/rclk]
+  set wclk_slew [clock_slew $sram/wclk]
+  set lane_path "g_cluster\[$cluster\].u_cluster.g_lane\[$lane\].u_lane"
 
-  set stages {}
-  set net [$wclk getNet]
-  while 1 {
-    set driver [driver_of $net]
-    set driver_inst [$driver getInst]
-    set driver_name [sta_name [$driver_inst getName]]
-    lappend stages [list $driver_name [[$driver_inst getMaster] getName] \
-      [centre [$driver getBBox]] [midway "$driver_name/[[$driver getMTerm] getName]"] $net]
-    if {![is_buffer $driver_inst]} {
-      break
+  if {[$wclk getNet] eq [$rclk getNet]} {
+    # Shared: a gate and two buffers
+    set structure shared
+    set stages [clock_stages [$wclk getNet]]
+    if {[llength $stages] != 3} {
+      error "SRAM $sram: [llength $stages] stages from the clock gate, not a gate and two buffers: $stages"
     }
-    set net [[$driver_inst findITerm A] getNet]
+    lane_gate_check $sram $lane_path $stages
+    lassign [lindex $stages 2] gate gate_master gate_centre gate_time gate_net
+    lassign [lindex $stages 1] trunk trunk_master trunk_centre trunk_time
+    lassign [lindex $stages 0] leaf leaf_master leaf_centre leaf_time
+    set port_gates [lrepeat 8 {}]
+  } else {
+    # Gated: each pin on its own gate, both gates on the same lane gate's tree
+    set structure gated
+    if {![regexp {^(.*)\.u_macro$} $sram -> wrapper]} {
+      error "SRAM $sram: rclk and wclk on different nets, and no wrapper (u_macro) to find their gates in"
+    }
+    lassign [port_gate $sram $wrapper $lane_path $rclk u_read_clock_gate] rclk_gate rclk_gate_master rclk_gate_time rclk_buffers rclk_stages
+    lassign [port_gate $sram $wrapper $lane_path $wclk u_write_clock_gate] wclk_gate wclk_gate_master wclk_gate_time wclk_buffers wclk_stages
+    if {[lindex $rclk_stages end 0] ne [lindex $wclk_stages end 0]} {
+      error "SRAM $sram: rclk gate on [lindex $rclk_stages end 0], wclk gate on [lindex $wclk_stages end 0]"
+    }
+    lassign [lindex $rclk_stages end] gate gate_master gate_centre gate_time gate_net
+    set port_gates [list $rclk_gate $rclk_gate_master [format %.2f $rclk_gate_time] $rclk_buffers \
+      $wclk_gate $wclk_gate_master [format %.2f $wclk_gate_time] $wclk_buffers]
   }
-  if {[llength $stages] != 3} {
-    error "SRAM $sram: [llength $stages] stages from the clock gate, not a gate and two buffers: $stages"
-  }
-  lassign [lindex $stages 2] gate gate_master gate_centre gate_time gate_net
-  lassign [lindex $stages 1] trunk trunk_master trunk_centre trunk_time
-  lassign [lindex $stages 0] leaf leaf_master leaf_centre leaf_time
+  lappend structures $structure
 
   set lane_pins [tree_registers $gate_net]
   if {![llength $lane_pins]} {
@@ -376,17 +466,30 @@ foreach inst $srams {
   set lane_times [lmap pin $lane_pins {midway $pin}]
   set lane_mean [mean $lane_times]
 
+  # The buffer pair's columns stay empty in the gated structure
+  if {$structure eq "shared"} {
+    set buffer_pair [list \
+      $trunk {*}[lmap v $trunk_centre {format %.3f $v}] [format %.2f $trunk_time] \
+      $leaf {*}[lmap v $leaf_centre {format %.3f $v}] [format %.2f $leaf_time]]
+    set buffer_wires [list [format %.3f [distance $gate_centre $trunk_centre]] \
+      [format %.3f [distance $trunk_centre $leaf_centre]] [format %.3f [distance $leaf_centre $pin_centre]]]
+  } else {
+    set buffer_pair [lrepeat 8 {}]
+    set buffer_wires [lrepeat 3 {}]
+  }
+  lappend slews [list $rclk_slew $sram/rclk] [list $wclk_slew $sram/wclk]
+
   lappend clock_rows [join [list $variant $corner $sram $kind \
     {*}[lmap v $sram_centre {format %.3f $v}] {*}[lmap v $pin_centre {format %.3f $v}] \
     $gate {*}[lmap v $gate_centre {format %.3f $v}] [format %.2f $gate_time] \
-    $trunk {*}[lmap v $trunk_centre {format %.3f $v}] [format %.2f $trunk_time] \
-    $leaf {*}[lmap v $leaf_centre {format %.3f $v}] [format %.2f $leaf_time] \
+    {*}$buffer_pair \
     [format %.2f $wclk_early] [format %.2f $wclk_late] [format %.2f $wclk_mid] [format %.2f $rclk_mid] \
-    [format %.3f [distance $gate_centre $trunk_centre]] [format %.3f [distance $trunk_centre $leaf_centre]] \
-    [format %.3f [distance $leaf_centre $pin_centre]] \
+    {*}$buffer_wires \
     [llength $lane_pins] [format %.2f [tcl::mathfunc::min {*}$lane_times]] [format %.2f $lane_mean] \
     [format %.2f [tcl::mathfunc::max {*}$lane_times]] [format %.2f [expr {$wclk_mid - $lane_mean}]] \
-    [format %.2f $clock_mean] [format %.2f [expr {$wclk_mid - $clock_mean}]]] ,]
+    [format %.2f $clock_mean] [format %.2f [expr {$wclk_mid - $clock_mean}]] \
+    $structure [format %.2f $rclk_early] [format %.2f $rclk_late] [format %.2f $rclk_slew] [format %.2f $wclk_slew] \
+    {*}$port_gates] ,]
 
   lappend group_rows [join [list $variant $corner $sram $kind clock 2 0 0 \
     [format %.2f [expr {min($wclk_mid, $rclk_mid)}]] [format %.2f [expr {($wclk_mid + $rclk_mid) / 2.0}]] \
@@ -397,8 +500,16 @@ foreach inst $srams {
     [format %.2f [tcl::mathfunc::min {*}$lane_times]] [format %.2f $lane_mean] \
     [format %.2f [tcl::mathfunc::max {*}$lane_times]] {*}[lrepeat 19 {}]] ,]
 
-  set text_line [format "%-12s %7.1f %7.1f %7.1f %+6.1f %6.1f" $label $gate_time $wclk_mid $lane_mean \
-    [expr {$wclk_mid - $lane_mean}] [distance $trunk_centre $leaf_centre]]
+  if {$structure eq "shared"} {
+    set text_line [format "%-12s %7.1f %7.1f %7.1f %+6.1f %6.1f" $label $gate_time $wclk_mid $lane_mean \
+      [expr {$wclk_mid - $lane_mean}] [distance $trunk_centre $leaf_centre]]
+  } else {
+    set text_line [format "%-12s %7.1f | %7.1f %7.1f %+6.1f %5.1f %d %-12s | %7.1f %7.1f %+6.1f %5.1f %d %-12s | %7.1f" \
+      $label $gate_time \
+      $rclk_gate_time $rclk_mid [expr {$rclk_mid - $lane_mean}] $rclk_slew $rclk_buffers [short_cell $rclk_gate_master] \
+      $wclk_gate_time $wclk_mid [expr {$wclk_mid - $lane_mean}] $wclk_slew $wclk_buffers [short_cell $wclk_gate_master] \
+      $lane_mean]
+  }
   set summary [dict create]
 
   foreach {group pattern side} $groups {
@@ -437,6 +548,15 @@ foreach inst $srams {
   lappend text_rows [list $label $text_line $summary $wclk_mid $rclk_mid]
 }
 
+set structures [lsort -unique $structures]
+if {[llength $structures] != 1} {
+  error "SRAMs of more than one clock structure: $structures"
+}
+set structure [lindex $structures 0]
+lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew_max slew_pin
+puts [format "INFO %s %s SRAM clock: %s structure; greatest pin slew %.1f ps at %s" \
+  $variant $corner $structure $slew_max $slew_pin]
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -452,7 +572,7 @@ close $handle
 
 set handle [open $stem\_clock.csv w]
 puts $handle $heading
-puts $handle "variant,corner,sram,kind,sram_x_um,sram_y_um,clock_pin_x_um,clock_pin_y_um,gate,gate_x_um,gate_y_um,gate_arrival_ps,trunk,trunk_x_um,trunk_y_um,trunk_arrival_ps,leaf,leaf_x_um,leaf_y_um,leaf_arrival_ps,wclk_early_ps,wclk_late_ps,wclk_arrival_ps,rclk_arrival_ps,gate_to_trunk_um,trunk_to_leaf_um,leaf_to_pin_um,lane_registers,lane_min_ps,lane_mean_ps,lane_max_ps,sram_minus_lane_mean_ps,clock_mean_ps,sram_minus_clock_mean_ps"
+puts $handle "variant,corner,sram,kind,sram_x_um,sram_y_um,clock_pin_x_um,clock_pin_y_um,gate,gate_x_um,gate_y_um,gate_arrival_ps,trunk,trunk_x_um,trunk_y_um,trunk_arrival_ps,leaf,leaf_x_um,leaf_y_um,leaf_arrival_ps,wclk_early_ps,wclk_late_ps,wclk_arrival_ps,rclk_arrival_ps,gate_to_trunk_um,trunk_to_leaf_um,leaf_to_pin_um,lane_registers,lane_min_ps,lane_mean_ps,lane_max_ps,sram_minus_lane_mean_ps,clock_mean_ps,sram_minus_clock_mean_ps,clock_structure,rclk_early_ps,rclk_late_ps,rclk_slew_ps,wclk_slew_ps,rclk_gate,rclk_gate_cell,rclk_gate_input_ps,rclk_gate_buffers,wclk_gate,wclk_gate_cell,wclk_gate_input_ps,wclk_gate_buffers"
 puts $handle [join $clock_rows \n]
 close $handle
 
@@ -461,10 +581,21 @@ puts $handle $heading
 puts $handle [format "Registers of %s: %d, %.1f to %.1f ps, mean %.1f ps (midway between early and late arrival)" \
   $clock_name [llength $clock_times] $clock_min $clock_max $clock_mean]
 puts $handle ""
-puts $handle "Clock of each SRAM, ps (gate: lane clock gate output; lane: mean of the registers on that gate's tree; wire: trunk to leaf buffer, um)"
-puts $handle [format "%-12s %7s %7s %7s %6s %6s" sram gate sram lane offset wire]
+if {$structure eq "shared"} {
+  puts $handle "Clock of each SRAM, ps (gate: lane clock gate output; lane: mean of the registers on that gate's tree; wire: trunk to leaf buffer, um)"
+  puts $handle [format "%-12s %7s %7s %7s %6s %6s" sram gate sram lane offset wire]
+} else {
+  puts $handle "Clock of each SRAM, ps (gate: lane clock gate output; lane: mean of the registers on that gate's tree; for rclk"
+  puts $handle "and wclk, gate: the pin's own clock gate's clock input, then the pin, the pin less lane, the pin's late slew,"
+  puts $handle "b: clock buffers between the lane gate and the pin's gate, and the pin's gate cell)"
+  puts $handle [format "%-12s %7s | %7s %7s %6s %5s %s %-12s | %7s %7s %6s %5s %s %-12s | %7s" sram gate \
+    "r gate" rclk offset slew b cell "w gate" wclk offset slew b cell lane]
+}
 foreach row $text_rows {
   puts $handle [lindex $row 1]
+}
+if {$structure eq "gated"} {
+  puts $handle [format "Greatest SRAM clock pin slew: %.1f ps at %s" $slew_max $slew_pin]
 }
 puts $handle ""
 puts $handle "Registers by SRAM pin group: least, mean and greatest arrival; worst hold and setup slack, ps"
