@@ -279,6 +279,71 @@ four micro-ops a cycle (``dispatch_per_kcycle`` 4000, commit f7548fd).
 register at the pin; the sign-off timing of run 09 meets it (+44.1 ps at SS,
 the worst setup path of the block).
 
+The review of the low-power revision of release 1.1 (Helvellyn-ISU
+specification, section "Low-power revision (release 1.1)") worked cases
+through the revision's plan, its RTL patch and its layout scripts. DR-21 to DR-24 are its findings. Each row names the check or run
+that is to show the fix, and the results will be entered from the
+revision's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - Result
+   * - DR-21
+     - An SRAM clock gate of the x2 cell misses the 60 ps clock slew limit.
+       Into the SRAM pin's 25 fF it gives about 96 ps at TT, and the pins of
+       the outer payload SRAMs face the pin channel, about 14 um from the
+       nearest legal site, so the gate also drives that wire.
+     - High
+     - ``DRIVE`` = 5 in ``isu_clock_gate`` selects ``ICGx5_ASAP7_75t_L`` for
+       the SRAM gates, and each gate stands at the legal site nearest its
+       pin.
+     - Sign-off ``clocks`` and ``electrical`` at every corner on the
+       revision, and the worst SRAM clock pin slew in its run record
+     - Not yet run
+   * - DR-22
+     - Release 1.0's clock-tree script (``flow/cts.tcl``) takes both clock
+       pins of each SRAM off their nets and hangs them on one buffer pair
+       fed from the first pin's net. On the revision the write gate would
+       then drive nothing and the SRAM would never be written. CI's
+       equivalence check runs before the tree and would not see it.
+     - High
+     - The revision has its own clock-tree step, which keeps each pin on
+       its own gate and stops with an error otherwise. Release 1.0's
+       script is not changed.
+     - The check seen to fail on a layout with the pins joined (``make
+       test-sram-gate-check`` runs release 1.0's tree script on the
+       revision's placed database and expects the check to fail), and
+       sign-off ``equiv`` and the bench on the revision's final netlist
+     - Not yet run
+   * - DR-23
+     - The plan measured the hold rule for the SRAM write inputs against
+       the lane's registers. The write data, address and enable are
+       launched by steering's W registers (``u_steer.g_write``), so the
+       rule did not measure the paths that set the hold.
+     - Medium
+     - The rule is a hold slack at FF into the SRAM write pins of at least
+       +2.6 ps. The clock gates of the W registers and the SRAM gates are
+       balanced together, and hold cells on SRAM inputs are counted as a
+       class of their own.
+     - The revision's run record, with the slack of the SRAM groups and
+       the hold cells by class before and after the change
+     - Not yet run
+   * - DR-24
+     - The revision's sign-off target could not run alone from a clean
+       checkout, because its ``[frozen]`` start is the late change's
+       layout, which nothing built first.
+     - Medium
+     - ``make signoff-lp`` builds the late change's layout first.
+     - ``make signoff-lp`` from a clean clone
+     - Not yet run
+
 The review items were entered here as the runs were made. The interface's
 cycle rules that the bench checks are those of the Helvellyn-ISU interface,
 section "Where requests meet".

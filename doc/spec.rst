@@ -943,3 +943,216 @@ mitigation.
    * - 8
      - South pin density, 1,148 pins under each cluster.
      - Pins on two vertical layers (M3 and M5), spread under their lanes.
+
+
+13. Low-power revision (release 1.1)
+====================================
+
+Release 1.1 adds a low-power revision of the block, the level
+``helvellyn_isu_lp``, built beside the levels ``helvellyn_isu-base`` and
+``helvellyn_isu-eco`` of release 1.0. Release 1.0 is signed off and does not
+change. The revision is a drop-in for release 1.0 in the core's next
+tape-out. Its RTL carries the late change (section 11), the clock of each
+SRAM port is gated by the accesses of that port, and the hold cells of
+release 1.0 are cut at their cause. The table gives what the revision is
+built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Level
+     - ``helvellyn_isu_lp``
+   * - Sign-off configuration
+     - ``signoff/helvellyn_isu_lp.toml``
+   * - RTL
+     - Release 1.0's RTL with the late change's patch and new file, then the
+       revision's patch ``lp/rtl.patch``. Make applies them to a copy, so the
+       RTL of release 1.0 is not changed.
+   * - Bench
+     - The late change's bench, unchanged.
+   * - ``STRANDS``
+     - 2
+   * - Layout
+     - A new layout by release 1.0's stages, with the revision's own pin
+       step (pins as in the late change's layout), clock-tree step and hold
+       repair (``lp/flow``).
+
+**Power of release 1.0.** The table gives the power of release 1.0 on the
+bench's workload by part, from the sign-off power report of run 25 (the
+frozen block, release 1.0.1), whose figures equal those of run 09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Part
+     - mW
+     - Content
+   * - SRAM clock pins
+     - 68.92
+     - Internal power of the 16 ``fakeregfile_64x64`` on ``rclk`` and
+       ``wclk``.
+   * - SRAM estimate
+     - 19.2
+     - 1.2 mW per SRAM (section 9) for 16 SRAMs.
+   * - SRAM leakage
+     - 2.06
+     -
+   * - SRAM read data
+     - 0.03
+     - Switching of the nets that the SRAMs drive.
+   * - Registers
+     - 7.23
+     - Flip-flops and latches.
+   * - Clock tree buffers
+     - 3.91
+     -
+   * - Clock gates
+     - 0.62
+     -
+   * - Hold cells
+     - 0.96
+     -
+   * - Other logic
+     - 11.91
+     - Every other standard cell.
+   * - Total
+     - 114.85
+     -
+
+The SRAM clock pins take most of the power because the SRAM's Liberty view
+puts 1.345 pJ on each rising and each falling edge of ``rclk`` and ``wclk``,
+whether the port is enabled or not. Sixteen SRAMs with two clock pins, two
+edges a cycle and 1.345 pJ an edge give 16 x 2 x 2 x 1.345 pJ x 0.8 GHz =
+68.9 mW. In release 1.0 both pins hang on the lane clock (section 6), which
+runs in every cycle in which the lane is enabled.
+
+**Power budget.** The revision's goal is a ``power_mw`` of at most 90 mW on
+the same workload. The SRAM estimate and leakage take 21.3 mW of it, whatever
+the clocks do. The standard cells took 24.6 mW in release 1.0, and the budget
+allows them about 25.5 mW, which covers the cells of the late change (0.17 mW
+more than the frozen block in sign-off) and the 32 SRAM clock gates. About
+43 mW are left for the SRAM clock pins, so each SRAM port may be enabled in
+at most about 62% of the cycles on average.
+
+At four dispatches and four issues a cycle over eight lanes, each lane
+writes an entry in about half the cycles and selects a head in about half
+the cycles. Each port is then enabled in about half the cycles, the SRAM
+clock pins take about 34 mW and the block about 80 mW. The tag SRAM's read
+port is enabled only for refills, so these figures are upper bounds. They
+depend on the workload, which is the bench's workload of release 1.0.
+
+**Area budget.** The revision's goal is a ``cell_area_um2`` of at most
+13,900 um\ :sup:`2` of standard cells. Release 1.0 has 14,288.7
+um\ :sup:`2` in the frozen block and 14,362.4 um\ :sup:`2` with the late
+change, whose RTL the revision carries. The frozen block's hold cells,
+counted in the table below, take 970 um\ :sup:`2`, about 0.069
+um\ :sup:`2` each. The goal needs at least about 460 um\ :sup:`2` less than
+the late change, which is about 6,700 fewer hold cells at that size. The
+revision aims at 4,000 hold cells or fewer.
+
+The table gives the hold cells of the frozen block's layout by the class of
+path that they delay, from the project's own count
+(``scripts/count_hold_cells.tcl``, run by ``make hold-classes``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Class
+     - Hold cells
+     - End of the delayed path
+   * - Scan link
+     - 9,126
+     - Scan input of a scan flip-flop, or data input of a lockup latch.
+   * - Port
+     - 2,545
+     - Path from an input port or to an output port.
+   * - SRAM input
+     - 1,653
+     - Input pin of an SRAM.
+   * - Register pair
+     - 703
+     - Any other data pin of a register or clock gate.
+   * - Clock crossing
+     - 46
+     - Launch and capture on different clocks.
+   * - Total
+     - 14,073
+     -
+
+Of these hold cells, 215 delay paths of more than one class. Each of them is
+counted once, in the first of its classes in the order SRAM input, port,
+clock crossing, scan link, register pair.
+
+**Causes of the hold cells.** The scan chains of release 1.0 are stitched by
+location after global placement (section 8), before the clock tree, so a
+chain links flip-flops on different clock leaves and the hold repair makes
+up the skew between those leaves. The revision stitches the chains again
+after the tree, in clock-leaf order. The flip-flops of each leaf follow one
+another, and the leaves follow release 1.0's band order, east along the
+lower half of a band and back west along the upper half. Only the links
+between leaves then see the tree's skew. The chain lengths stay within the
+10% spread of section 8, a lockup latch stands where a chain changes clock,
+and the second stage of a synchronizer follows right behind its first
+stage. The hold cells on SRAM inputs are addressed by the SRAM clock gates
+below. The hold repair of every stage after the tree pads only the ends
+that miss its margin, where release 1.0's repair also padded ends that
+met it narrowly. The revision's measured figures are given in its run
+record.
+
+**SRAM clock gates.** Each SRAM port has its own clock gate in
+``isu_sram_64x64``, an ``isu_clock_gate`` whose parameter ``DRIVE`` selects
+the cell. The SRAM gates set ``DRIVE`` to 5, the cell
+``ICGx5_ASAP7_75t_L``, and every other gate keeps the default of 2, the cell
+``ICGx2_ASAP7_75t_L``. From the Liberty view at TT, the x5 cell's output
+transition into 23 fF is about 40 ps and the x2 cell's about 88 ps. The x5
+cell therefore stays within the 60 ps clock slew limit with the SRAM pin's
+25 fF and a short wire. The table gives the enable of each gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 21 21
+
+   * - Gate
+     - Clock pin
+     - Wrapper input
+     - Tag SRAM
+     - Payload SRAM
+   * - ``u_read_clock_gate``
+     - ``rclk``
+     - ``read_enable``
+     - ``selected_refill``
+     - ``selected``
+   * - ``u_write_clock_gate``
+     - ``wclk``
+     - ``write_enable``
+     - ``write_valid``
+     - ``write_valid``
+
+The test enable of each gate is ``scan_en``, so scan shift clocks every SRAM
+as before. The wrapper keeps its stated behaviour, and read data hold from
+the read clock edge that samples the address until the next enabled read.
+
+Each gate is placed at the legal site nearest its SRAM clock pin and then
+legalized, so that its output wire is short and its input joins the lane
+tree there. The revision's clock-tree step (``lp/flow/cts.tcl``, with the
+procedures of ``lp/flow/sram_clock_gates.tcl``) checks before and after the
+tree that each of the 32 SRAM clock pins is driven through its own gate and
+that nothing else hangs on that gate. It stops with an error otherwise.
+
+The clock input of each SRAM gate is a sink of the lane's gated tree, which
+the tree builder balances with every other register of the core clock,
+steering's W registers (``u_steer.g_write``) among them. These launch the
+SRAM write data, address and enable. The rule is a hold slack at FF into
+the SRAM write pins of at least +2.6 ps, the figure of release 1.0.
+
+**What stays equal.** For the core the revision is equal to release 1.0 in
+its outline (die 248.400 x 124.200 um), pins, pin order, macro places and
+orientation, port budgets (section 10), clocks and modes (sections 6 and 8),
+and ``STRANDS``. The ``[frozen]`` table of the revision's sign-off
+configuration holds its ports, pins, pin order and outline against the late
+change's layout.
