@@ -56,12 +56,13 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_THREADS := 4
 EQUIV_JOB     := tools/equiv.yaml
 EQUIV_HINTS   ?= $(SYNTH_DIR)/hints
+EQUIV_RTL     ?= $(RTL_FILES)
 
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN) $(if $(STRANDS),-G STRANDS=$(STRANDS)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) \
 	  2> $(EQUIV_DIR)/ref.log
 	python3 scripts/drop_output.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
