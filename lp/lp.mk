@@ -230,5 +230,5 @@ lp-signoff-early: $(LP_PNR_DIR)/7_place.odb
 	signoff run $(LP_CONFIG) --early $(LP_PNR_DIR)/7_place.def --out $(BUILD)/signoff_lp_early
 
 lp-equiv: $(LP_PLACED_NETLIST) $(LP_SYNTH_NETLIST)
-	$(MAKE) equiv RTL_FILES="$(LP_RTL_FILES)" EQUIV_HINTS=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(BUILD)/lp_equiv \
+	$(MAKE) equiv EQUIV_RTL="$(LP_RTL_FILES)" EQUIV_HINTS=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(BUILD)/lp_equiv \
 	  EQUIV_NETLIST=$(LP_PLACED_NETLIST)
