@@ -78,21 +78,26 @@ signoff-early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Release 1.0's level and the revision side by side, each with its own
-# build folders
-.PHONY: ci-base ci-lp
+# The sign-off checks of release 1.0's level and of the revision run beside
+# the layout steps, which build one stage after the other in one folder: the
+# revision's pins come from the late change's layout, which make builds
+# first.
+.PHONY: ci-base-checks ci-lp-checks ci-layout
 ci:
-	$(MAKE) -j2 ci-base ci-lp
+	$(MAKE) -j3 ci-base-checks ci-lp-checks ci-layout
 
-ci-base:
+ci-base-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+ci-lp-checks:
+	$(MAKE) lp-src
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_lp_ci
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) check-floorplan
-
-ci-lp:
-	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_lp_ci
 	$(MAKE) lp-place
 	$(MAKE) lp-signoff-early
 	$(MAKE) lp-equiv
