@@ -110,8 +110,8 @@ ci-layout:
 OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan check-scan-enable scan-shift reset-x
 ECO_CHECKS := test-eco-frozen check-eco-frozen eco-check-scan eco-scan-shift
 
-# The low-power revision (lp), the frozen block (base) and its late change
-# (eco), one sign-off run after the other (two at once do not fit in 47 GB);
+# The frozen block (base), its late change (eco) and the low-power revision
+# (lp), one sign-off run after the other (two at once do not fit in 47 GB);
 # the own checks run after all three, and a failed one fails the target.
 # The runs take the release bars by default; SIGNOFF_RUN_FLAGS= runs the
 # checks alone, and --record renews runs/signoff.csv. signoff-lp runs the
@@ -121,9 +121,9 @@ SIGNOFF_RUN_FLAGS ?= --release
 
 .PHONY: signoff-lp
 signoff: finish eco-finish eco-views eco-picture lp-finish lp-views
-	signoff run $(LP_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_lp
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_eco
+	signoff run $(LP_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff_lp
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) $(LP_CHECKS)
 
 signoff-lp: eco-finish lp-finish lp-views
