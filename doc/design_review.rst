@@ -279,11 +279,11 @@ four micro-ops a cycle (``dispatch_per_kcycle`` 4000, commit f7548fd).
 register at the pin; the sign-off timing of run 09 meets it (+44.1 ps at SS,
 the worst setup path of the block).
 
-The review of the low-power revision of release 1.1 (Helvellyn-ISU
-specification, section "Low-power revision (release 1.1)") worked cases
-through the revision's plan, its RTL patch and its layout scripts. DR-21 to DR-24 are its findings. Each row names the check or run
-that is to show the fix, and the results will be entered from the
-revision's runs.
+The plan of the low-power revision of release 1.1 (Helvellyn-ISU
+specification, section "Low-power revision (release 1.1)") was reviewed in
+one round, with the requirements, the plan and the released project to
+read. DR-21 to DR-24 are its findings. Each row names the check or run that
+shows the fix, and its result from the revision's runs.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,9 @@ revision's runs.
        pin.
      - Sign-off ``clocks`` and ``electrical`` at every corner on the
        revision, and the worst SRAM clock pin slew in its run record
-     - Not yet run
+     - Met: sign-off run 32 passes ``clocks`` (worst clock pin 43.2 ps at
+       TT) and ``electrical`` at every corner; the SRAM clock pins' worst
+       slew is 42.1 ps at SS, 28.8 ps at TT and 22.2 ps at FF (record 15)
    * - DR-22
      - Release 1.0's clock-tree script (``flow/cts.tcl``) takes both clock
        pins of each SRAM off their nets and hangs them on one buffer pair
@@ -321,7 +323,10 @@ revision's runs.
        test-sram-gate-check`` runs release 1.0's tree script on the
        revision's placed database and expects the check to fail), and
        sign-off ``equiv`` and the bench on the revision's final netlist
-     - Not yet run
+     - Met: the check fails on all 32 pins of the joined layout (``make
+       test-sram-gate-check``), passes before and after the revision's own
+       tree; run 32 passes ``equiv`` and the bench on the final netlist
+       (``gatesim`` 24 of 24)
    * - DR-23
      - The plan measured the hold rule for the SRAM write inputs against
        the lane's registers. The write data, address and enable are
@@ -334,7 +339,10 @@ revision's runs.
        class of their own.
      - The revision's run record, with the slack of the SRAM groups and
        the hold cells by class before and after the change
-     - Not yet run
+     - Met: worst hold into the SRAM write pins at FF +3.1 ps on run 32's
+       parasitics; the SRAM pins arrive from 20.9 ps before to 7.3 ps after
+       the W registers' mean; hold cells on SRAM inputs 1,653 before, 578
+       after (record 15)
    * - DR-24
      - The revision's sign-off target could not run alone from a clean
        checkout, because its ``[frozen]`` start is the late change's
@@ -342,7 +350,12 @@ revision's runs.
      - Medium
      - ``make signoff-lp`` builds the late change's layout first.
      - ``make signoff-lp`` from a clean clone
-     - Not yet run
+     - Met for the build: in a clean clone of commit f98bc82 with an empty
+       build folder, ``make eco-finish lp-finish lp-views`` (the
+       prerequisites of ``make signoff-lp``) built release 1.0's and the
+       late change's layouts first and the revision's to run 30's DEF, in
+       21 minutes. The revision's sign-off in a clean clone is run 34 of
+       ``make signoff`` (record 16)
 
 The review items were entered here as the runs were made. The interface's
 cycle rules that the bench checks are those of the Helvellyn-ISU interface,

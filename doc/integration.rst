@@ -298,3 +298,76 @@ on M6 and 0.84 on M4, in the south band. The red marks are the 1,076
 global-routing cells that global routing left over capacity (most by one
 track), along the inner columns' pin edges and the keep-out's sides;
 detailed routing finished them without a violation.
+
+
+11. Low-power revision
+======================
+
+The revision ``helvellyn_isu_lp`` replaces release 1.0 in the core's
+floorplan without a change around it. Its abstract has release 1.0's size,
+pins and layers, and its pin order file is equal to release 1.0's, because
+the revision's pin step gives every signal pin the layer, shape and place
+that it has in the late change's routed layout. Ports, port budgets, clocks,
+modes and the keep-out are those of sections 1 to 8. The revision's views
+are built by ``make lp-views`` into ``build/lp_views``, the abstract, the
+three timing models and the pin order are committed in ``views/lp/``, and
+sign-off's ``rebuilt`` check holds them equal to those just built. The
+table gives what differs for the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0 (late change)
+     - Revision
+   * - Power on the bench's workload, TT
+     - 115.02 mW
+     - 65.95 mW
+   * - Static IR drop, VDD and VSS
+     - 2.69% and 2.48%
+     - 1.53% and 1.45%
+   * - Core clock insertion at SS, mean
+     - 283.9 ps (frozen block)
+     - 285.5 ps
+   * - Worst setup slack at SS
+     - +48.8 ps
+     - +8.7 ps (``wake_tag`` into the cluster's wake-up register)
+   * - Worst hold slack at FF
+     - +2.5 ps
+     - +2.4 ps
+
+The figures of the revision come from its sign-off run 32 and its own
+checks on the layout of run 30 (``runs/15_low_power.rst``). The worst setup
+path of the revision is a ``wake_*`` input, whose budget of 680 ps the
+specification keeps with its register at the pin; a core that delivers
+``wake_*`` later than the budget loses the revision's margin first.
+
+The pictures below are drawn from the revision's routed DEF of run 30 by the
+scripts of section 10 (``make PNR_DIR=build/lp_pnr build/lp_pnr/final_units.png``
+and the density and congestion maps alike).
+
+.. image:: ../runs/units_lp.png
+   :width: 100%
+   :alt: Revision's cells coloured by unit
+
+``runs/units_lp.png`` shows the revision's cells in the colours of section
+10. The units lie where they lie in release 1.0; the SRAM clock gates are
+among the clock gates (magenta) at the SRAM columns' pin sides.
+
+.. image:: ../runs/density_lp.png
+   :width: 100%
+   :alt: Placement density of the revision per bin
+
+``runs/density_lp.png`` gives the revision's final placement density, 0.60
+on average with a peak of 0.96; the late-change strips, still held at 30%
+during global placement, are the lighter columns beside the inner SRAMs.
+
+.. image:: ../runs/congestion_lp.png
+   :width: 100%
+   :alt: Routing track use of the revision per bin
+
+``runs/congestion_lp.png`` gives the revision's routed track use, 0.33 over
+the block with a peak bin of 0.62 over all layers; the red marks are the
+1,163 global-routing cells that its global route left over the adjusted
+capacity, in the places of release 1.0's.

@@ -151,3 +151,81 @@ and then in the error of ``check-density``, which stays open. CI
 Found and listed in this release: the review run's table walk is written
 for the built eight strands a cluster and fails rule P2 on the clean lane
 at 4 strands (record 13); 4 strands is not built.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the low-power revision ``helvellyn_isu_lp``, a drop-in for
+release 1.0 in the core's next tape-out, beside release 1.0's levels, which
+keep their RTL, bench, flow and layouts. The revision is the late change's
+RTL with each SRAM port's clock gated by that port's enable (specification,
+section 13), laid out anew in release 1.0's outline with its pins, pin
+order and macro places. The bench is locked from this release on and is the
+late change's, unchanged.
+
+The table lists the revision's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - File
+     - Kept
+   * - GDS
+     - ``build/lp_views/helvellyn_isu.gds``
+     - built
+   * - Abstract LEF
+     - ``views/lp/helvellyn_isu.lef``
+     - committed, rebuilt equal; size and pins equal release 1.0's
+   * - Liberty, SS, TT and FF
+     - ``views/lp/helvellyn_isu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - committed, rebuilt equal
+   * - Pin order
+     - ``views/lp/helvellyn_isu.pins``
+     - committed, rebuilt equal, equal to ``views/helvellyn_isu.pins``
+   * - Netlist, SPEF, SDC
+     - ``build/lp_views/helvellyn_isu.v``, ``.spef``, ``func.sdc``,
+       ``shift.sdc``
+     - built
+
+The table gives the revision's main figures against release 1.0's frozen
+block, from sign-off runs 25 and 32 and the flow runs of record 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Power on the bench's workload
+     - 114.85 mW
+     - 65.95 mW (goal 90)
+   * - Of it, SRAM clock pins
+     - 68.92 mW
+     - 20.44 mW
+   * - Standard-cell area
+     - 14,288.7 um\ :sup:`2`
+     - 13,680 um\ :sup:`2` (goal 13,900)
+   * - Hold cells
+     - 14,073
+     - 3,742 (aim 4,000)
+   * - Worst setup at SS, hold at FF
+     - +48.8 ps, +2.6 ps
+     - +8.7 ps, +2.4 ps
+   * - Hold into the SRAM write pins at FF
+     - +2.6 ps
+     - +3.1 ps
+
+Open at this release (``signoff/pending``): the region density of the
+placed design over the plan's ceiling of about 60% in five of seven regions
+(62.7% at most; the placed cells fill 60.7% of the rows), the global route's
+1,374 edges over the adjusted capacity (none over the real track count),
+and the core clock's skew of 62.1 ps at SS on the final layout against the
+project's own 60 ps. The lookup-turn mutant (survivor 6) stays listed by the
+sign-off mutants check, as in release 1.0.1.
+
+The release runs, ``make signoff`` from a clean clone with an empty build
+folder, are recorded in record 16.

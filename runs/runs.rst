@@ -42,6 +42,17 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 24    d7231d0 / d7231d0      release (6)    --        --        --       --        --     --
 25    e34838d / e34838d      release (6)    --        --        --       --        --     --
 26    e34838d / e34838d      release (6)    --        --        --       --        --     --
+27    c83faa8 / working      routed (7)     +22.9     0         +9.5     0         0      17,590 um2
+      copy
+28    c83faa8 / working      routed (7)     +24.2     0         +5.0     0         0      17,468 um2
+      copy
+29    c83faa8 / working      routed (7)     +37.9     0         +5.0     0         0      17,422 um2
+      copy
+30    c83faa8 / 6a75458      routed (7)     +19.2     0         +5.1     0         0      17,514 um2
+31    c83faa8 / working      placement (7)  +54.8     0         --       --        --     16,838 um2
+      copy
+32    c83faa8 / e7bb7ae      sign-off (8)   --        --        --       --        --     --
+33    c83faa8 / e7bb7ae      sign-off (8)   --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -57,6 +68,17 @@ block from clean clones, 18 gave no verdict, 16 and 20 are partial runs; 21
 (frozen block) and 22 (late change) are the two sign-off runs of one ``make
 signoff`` from a clean clone, both SIGNOFF PASS, as are 23 and 24 (commit d7231d0) and 25 and 26
 (commit e34838d, the release commit).
+
+Note 7: runs 27 to 31 are layouts of the low-power revision
+``helvellyn_isu_lp`` (``15_low_power.rst``), its RTL the late change's with
+the SRAM clock gates of commit c83faa8; their cell area column is the
+flow's design area with the SRAMs, as for the rows above. Runs 27 to 29 and
+31 ran on working copies whose settings that record gives; run 30's flow is
+that of commit 6a75458, whose message gives run 29's hold-cell count
+(2,833) where run 30 has 3,742. Commit e7bb7ae rebuilt run 30's layout to
+the same DEF. Note 8: runs 32 and 33 are the revision's sign-off runs of
+run 30's layout (record 15): run 32 passed every check but the record, which
+had no rows yet; run 33 ended in SIGNOFF PASS with ``--record``.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their
