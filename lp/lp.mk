@@ -158,7 +158,7 @@ test-sram-gate-check: $(LP_PNR_DIR)/7_place.odb
 
 LP_CHECKS := lp-check-floorplan lp-check-density lp-check-cells lp-check-clocks lp-check-scan \
              lp-check-scan-enable lp-check-sram-gates lp-scan-shift lp-reset-x test-sram-gate-check \
-             lp-sram-gate-test test-sram-gate-bench
+             lp-sram-gate-test test-sram-gate-bench lp-check-views test-compare-views
 
 .PHONY: $(LP_CHECKS) lp-checks
 lp-check-floorplan: $(LP_PNR_DIR)/3_taps.odb $(LP_PNR_DIR)/7_place.odb
@@ -232,3 +232,25 @@ lp-signoff-early: $(LP_PNR_DIR)/7_place.odb
 lp-equiv: $(LP_PLACED_NETLIST) $(LP_SYNTH_NETLIST)
 	$(MAKE) equiv EQUIV_RTL="$(LP_RTL_FILES)" EQUIV_HINTS=$(LP_SYNTH_DIR)/hints EQUIV_DIR=$(BUILD)/lp_equiv \
 	  EQUIV_NETLIST=$(LP_PLACED_NETLIST)
+
+# ------------------------------------------------------------------------------
+# The revision's abstract and pin order against release 1.0's: same size,
+# pins and pin order; seen to fail on a copy with one pin on another layer
+# and on one with two lines of the pin order swapped
+# ------------------------------------------------------------------------------
+
+.PHONY: lp-check-views test-compare-views
+lp-check-views: lp-views
+	python3 scripts/compare_views.py views/helvellyn_isu.lef views/helvellyn_isu.pins \
+	  $(LP_VIEW_DIR)/helvellyn_isu.lef $(LP_VIEW_DIR)/helvellyn_isu.pins
+
+test-compare-views:
+	@mkdir -p $(LP_CHECK_DIR)
+	sed '/^  PIN disp_uop\[5\]$$/,/^  END disp_uop\[5\]$$/s/LAYER M5 ;/LAYER M3 ;/' \
+	  views/lp/helvellyn_isu.lef > $(LP_CHECK_DIR)/pin_layer.lef
+	! cmp -s views/lp/helvellyn_isu.lef $(LP_CHECK_DIR)/pin_layer.lef
+	! python3 scripts/compare_views.py views/helvellyn_isu.lef views/helvellyn_isu.pins \
+	  $(LP_CHECK_DIR)/pin_layer.lef views/lp/helvellyn_isu.pins
+	sed '2{h;d};3{G}' views/lp/helvellyn_isu.pins > $(LP_CHECK_DIR)/order_swapped.pins
+	! python3 scripts/compare_views.py views/helvellyn_isu.lef views/helvellyn_isu.pins \
+	  views/lp/helvellyn_isu.lef $(LP_CHECK_DIR)/order_swapped.pins
