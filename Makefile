@@ -58,7 +58,8 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/hold_classes.mk
 -include lp/lp.mk
--include tests/sram_gate/sram_gate.mk
+-include tools/lp.mk
+-include tools/sram_gate.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -40,7 +40,8 @@ $(LP_SRC_DONE): $(LP_STAMPS)/src.md5
 lp-src: $(LP_SRC_DONE)
 
 # ------------------------------------------------------------------------------
-# Synthesis, with the script and settings of release 1.0
+# Synthesis, with the script and settings of release 1.0 (its command in
+# tools/lp.mk)
 # ------------------------------------------------------------------------------
 
 LP_SYNTH_DIR     := $(LP_DIR)/synth
@@ -48,14 +49,6 @@ LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/$(DESIGN).v
 LP_SYNTH_THREADS := 4
 
 $(eval $(call content_stamp,$(LP_STAMPS)/synth.md5,$(LP_SRC_DONE) $(SDC_FUNC) $(SYNTH_SCRIPT),strands $(STRANDS)))
-
-$(LP_SYNTH_NETLIST): $(LP_STAMPS)/synth.md5
-	rm -rf $(LP_SYNTH_DIR)
-	mkdir -p $(LP_SYNTH_DIR)
-	timeout 3600 gatesyn --run-record $(LP_SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
-	  $(LP_SYNTH_DIR) $(or $(STRANDS),rtl) $(LP_SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(LP_RTL_FILES) 2> $(LP_SYNTH_DIR)/synth.log
-	grep -E 'FLOW-040|FLOW-04[12]' $(LP_SYNTH_DIR)/synth.log || true
-	cat $(LP_SYNTH_DIR)/summary.txt
 
 lp-synth: $(LP_SYNTH_NETLIST)
 
@@ -203,13 +196,7 @@ lp-scan-shift: $(LP_PNR_DIR)/final.odb $(LP_PNR_DIR)/8_cts.odb
 
 LP_RESET_X_DIR   := $(BUILD)/lp_reset_x
 
-lp-reset-x: $(LP_SRC_DONE)
-	rm -rf $(LP_RESET_X_DIR)
-	mkdir -p $(LP_RESET_X_DIR)
-	timeout 600 poppy sim --top isu_reset_x_tb --seed 1 $(LP_RTL_FILES) models/fakeregfile_64x64.sv \
-	  models/ICGx2_ASAP7_75t_L.sv models/ICGx5_ASAP7_75t_L.sv tests/reset_x/isu_reset_x_tb.sv \
-	  > $(LP_RESET_X_DIR)/sim.log 2>&1 || { tail -5 $(LP_RESET_X_DIR)/sim.log; exit 1; }
-	tail -1 $(LP_RESET_X_DIR)/sim.log
+# lp-reset-x and the gated wrapper's bench are simulations, in tools/
 
 lp-checks:
 	$(MAKE) -k $(LP_CHECKS)
