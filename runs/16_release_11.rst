@@ -26,4 +26,31 @@ Record 16: runs of release 1.1
   coverage and mutants; the layout chain to the revision's placement; both
   early runs; both equivalence checks EQUIVALENT; both floorplan checks).
   The aim is 20 minutes.
+* CI, the release commit 6aeb5ac, ``.ci/run`` in a fresh clone with an
+  empty HOME and only PATH in the environment, beside run 34: passed in 18
+  minutes 4 seconds, with the same checks and verdicts (both equivalence
+  checks EQUIVALENT).
+* CI, commit 79a96b2 (the view check and the tool-layer moves after the
+  release commit), the same way, beside run 35: passed in 17 minutes 33
+  seconds.
+* Runs 34 to 36: ``make signoff`` in a clean clone with ``build/`` a link
+  to an empty cache folder. The clone was made of commit 8fd8451 and built
+  the three layouts, the views and the pictures (``make finish eco-finish
+  eco-views eco-picture lp-finish lp-views``, 06:11 to 06:28, 17.2
+  minutes), to the same DEF files as run 30 and runs 25 and 26 and to the
+  committed views. It was then moved to commit 2531a2a (the order of the
+  sign-off runs in ``make signoff``) and ``make signoff`` started at 06:38;
+  it rebuilt nothing. At 06:58, during run 34, it was moved on to the
+  release commit 6aeb5ac, which adds the revision's rows of
+  ``runs/signoff.csv``, the records and documents, and changes no input of
+  a build or of release 1.0's runs. The sign-off runs, one after the other:
 
+  - Run 34, ``signoff run signoff/helvellyn_isu.toml --release`` (06:38 to
+    07:19): SIGNOFF PASS helvellyn_isu-base, 29 passed; not applicable
+    frozen, antenna, rebuilt, levels, faults; lock 3 of 3, record 18 of 18;
+    setup +48.8 ps, hold +2.6 ps, 114.85 mW, as in run 25.
+  - Run 35, ``signoff run signoff/helvellyn_isu.toml -D variant=eco
+    --release`` (07:19 to 08:10): SIGNOFF PASS helvellyn_isu-eco, 32
+    passed; not applicable antenna, levels; lock 3 of 3, rebuilt 5 of 5,
+    frozen 4 of 4, faults 1 of 1, record 19 of 19, mutants 2 of 2 with
+    survivor 6 listed; setup +48.8 ps, hold +2.5 ps, 115.02 mW, as in run 26.

@@ -53,6 +53,9 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
       copy
 32    c83faa8 / e7bb7ae      sign-off (8)   --        --        --       --        --     --
 33    c83faa8 / e7bb7ae      sign-off (8)   --        --        --       --        --     --
+34    3b599fc / 6aeb5ac      release (9)    --        --        --       --        --     --
+35    823b288 / 6aeb5ac      release (9)    --        --        --       --        --     --
+36    c83faa8 / 6aeb5ac      release (9)    --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -78,7 +81,11 @@ that of commit 6a75458, whose message gives run 29's hold-cell count
 (2,833) where run 30 has 3,742. Commit e7bb7ae rebuilt run 30's layout to
 the same DEF. Note 8: runs 32 and 33 are the revision's sign-off runs of
 run 30's layout (record 15): run 32 passed every check but the record, which
-had no rows yet; run 33 ended in SIGNOFF PASS with ``--record``.
+had no rows yet; run 33 ended in SIGNOFF PASS with ``--record``. Note 9:
+runs 34 to 36 are the three sign-off runs of release 1.1's ``make signoff``
+in a clean clone of the release commit 6aeb5ac (``16_release_11.rst``): 34
+the frozen block and 35 the late change, both SIGNOFF PASS; 36 the
+revision, FILL36.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their
