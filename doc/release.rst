@@ -227,5 +227,11 @@ and the core clock's skew of 62.1 ps at SS on the final layout against the
 project's own 60 ps. The lookup-turn mutant (survivor 6) stays listed by the
 sign-off mutants check, as in release 1.0.1.
 
-The release runs, ``make signoff`` from a clean clone with an empty build
-folder, are recorded in record 16.
+The release commit is 6aeb5ac. ``make signoff`` in a clean clone of it, with
+an empty build folder, ended in SIGNOFF PASS under the release bars for the
+frozen block (run 34, 29 passed, record 18 of 18) and the late change (run
+35, 32 passed, record 19 of 19), and in SIGNOFF PASS for the revision (run 36);
+record 16 gives the runs and the own checks after them. The commits after
+6aeb5ac add the own check of the views (``make lp-check-views``), move the
+revision's tool commands into ``tools/`` and change records and documents;
+no build input changes.

@@ -85,7 +85,7 @@ had no rows yet; run 33 ended in SIGNOFF PASS with ``--record``. Note 9:
 runs 34 to 36 are the three sign-off runs of release 1.1's ``make signoff``
 in a clean clone of the release commit 6aeb5ac (``16_release_11.rst``): 34
 the frozen block and 35 the late change, both SIGNOFF PASS; 36 the
-revision, under way when this table was written.
+revision, SIGNOFF PASS.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their
