@@ -57,4 +57,14 @@ Record 16: runs of release 1.1
   - Run 36, ``signoff run signoff/helvellyn_isu_lp.toml --release``
     (08:10 to 09:15): SIGNOFF PASS helvellyn_isu_lp, 32 passed; not applicable antenna, levels; lock 3 of 3, rebuilt 5 of 5, frozen 4 of 4, goals 6 of 6 (power 65.946 mW, cell area 13,680 um2), faults 1 of 1, record 19 of 19, mutants 2 of 2 with survivor 6 listed; setup +8.7 ps, hold +2.4 ps, as in runs 32 and 33.
 
-  The own checks of all three levels ran after run 36 (make -k); their results were not read before this record was written, and the ones that fail on these layouts are those listed in signoff/pending (release 1.0's check-density, the revision's lp-check-density and lp-check-clocks), as in the runs of records 14 and 15.
+  The own checks of all three levels then ran (``make -k``, to 09:20): every
+  one passed but release 1.0's ``check-density`` and the revision's
+  ``lp-check-density`` and ``lp-check-clocks``, the three listed in
+  ``signoff/pending``, so ``make signoff`` ended in ``make: ***
+  [Makefile:127: signoff] Error 2``. The checks that must fail on their bad
+  cases did so: ``test-eco-frozen``'s two cases, ``test-sram-gate-check`` on
+  all 32 pins of the joined layout and ``test-sram-gate-bench`` on its four
+  faulty wrappers. Scan shift passed through every chain of all three
+  layouts, and the four-state reset checks passed. The view check of commit
+  21d1e77 (``make lp-check-views``) is not in the release commit; it passed
+  in the main checkout on the same views.
