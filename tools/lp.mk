@@ -4,10 +4,16 @@
 
 # Included after lp/lp.mk, whose variables these commands use
 
+# The revision synthesizes at high effort, and drops registers that are
+# constant from reset or equal to others: 3.4% less standard-cell area, which
+# its region densities need (record 17)
+LP_SYNTH_EFFORT    := high
+LP_SYNTH_REGISTERS := free
+
 $(LP_SYNTH_NETLIST): $(LP_STAMPS)/synth.md5
 	rm -rf $(LP_SYNTH_DIR)
 	mkdir -p $(LP_SYNTH_DIR)
-	timeout 3600 gatesyn --run-record $(LP_SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
+	SYNTH_EFFORT=$(LP_SYNTH_EFFORT) SYNTH_REGISTERS=$(LP_SYNTH_REGISTERS) timeout 3600 gatesyn --run-record $(LP_SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
 	  $(LP_SYNTH_DIR) $(or $(STRANDS),rtl) $(LP_SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(LP_RTL_FILES) 2> $(LP_SYNTH_DIR)/synth.log
 	grep -E 'FLOW-040|FLOW-04[12]' $(LP_SYNTH_DIR)/synth.log || true
 	cat $(LP_SYNTH_DIR)/summary.txt

@@ -68,8 +68,14 @@ if {[lsearch -glob $rtl_files */isu_lane_pass_bound.sv] >= 0} {
 set_keep_hierarchy -in_place $kept_modules
 
 # Registers pair by name with the RTL for the equivalence and sign-off checks.
-set_register_policy keep
-set_keep_registers
+# The revision lets synthesis drop registers that are constant from reset and
+# join those that are equal, which its region densities need (record 17).
+if {[info exists ::env(SYNTH_REGISTERS)] && $::env(SYNTH_REGISTERS) eq "free"} {
+  set_register_policy free
+} else {
+  set_register_policy keep
+  set_keep_registers
+}
 set_design_rules -same_polarity
 set_reset_inputs {rst_n axi_rst_n}
 
@@ -83,7 +89,13 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# Release 1.0's levels build at the default effort, the revision at the
+# effort that its make rule names
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 write_hints $out/hints
 write_netlist $out/$top.v
 
