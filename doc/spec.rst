@@ -1150,6 +1150,18 @@ steering's W registers (``u_steer.g_write``) among them. These launch the
 SRAM write data, address and enable. The rule is a hold slack at FF into
 the SRAM write pins of at least +2.6 ps, the figure of release 1.0.
 
+**Synthesis and placement.** The revision's netlist is synthesized at high
+effort, and synthesis may drop registers that are constant from reset and
+join registers that are equal. At ``STRANDS`` = 2 the top bit of every
+two-bit strand number is such a constant, as are bit 0 of both AXI4-Lite
+responses and the read-data bits that no register drives. The standard-cell
+area at synthesis is then 3.4% below release 1.0's settings, which brings
+the placed cells under the 60% region ceiling, and the starting utilization
+of release 1.0's outline falls to about 48%. Port buffers are BUFx2. Global
+placement aims at 57% density, and partial blockages hold the lane logic,
+the north-west and north-east regions and the south band, which the placer
+fills past its target, under the ceiling.
+
 **What stays equal.** For the core the revision is equal to release 1.0 in
 its outline (die 248.400 x 124.200 um), pins, pin order, macro places and
 orientation, port budgets (section 10), clocks and modes (sections 6 and 8),

@@ -48,7 +48,7 @@ LP_SYNTH_DIR     := $(LP_DIR)/synth
 LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/$(DESIGN).v
 LP_SYNTH_THREADS := 4
 
-$(eval $(call content_stamp,$(LP_STAMPS)/synth.md5,$(LP_SRC_DONE) $(SDC_FUNC) $(SYNTH_SCRIPT),strands $(STRANDS)))
+$(eval $(call content_stamp,$(LP_STAMPS)/synth.md5,$(LP_SRC_DONE) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/lp.mk,strands $(STRANDS)))
 
 lp-synth: $(LP_SYNTH_NETLIST)
 
@@ -88,7 +88,7 @@ $(eval $(call lp_stage,1_pins,$(LP_PNR_DIR)/1_floorplan.odb,lp/flow/pins_frozen.
 $(eval $(call lp_stage,2_power_grid,$(LP_PNR_DIR)/1_pins.odb,flow/power_grid.tcl))
 $(eval $(call lp_stage,3_taps,$(LP_PNR_DIR)/2_power_grid.odb,flow/taps.tcl))
 $(eval $(call lp_stage,4_scan_swap,$(LP_PNR_DIR)/3_taps.odb,flow/scan_swap.tcl))
-$(eval $(call lp_stage,5_global_place,$(LP_PNR_DIR)/4_scan_swap.odb,flow/global_place.tcl))
+$(eval $(call lp_stage,5_global_place,$(LP_PNR_DIR)/4_scan_swap.odb,lp/flow/global_place.tcl))
 $(eval $(call lp_stage,6_scan_stitch,$(LP_PNR_DIR)/5_global_place.odb,flow/scan_stitch.tcl,flow/scan_enable.tcl))
 $(eval $(call lp_stage,7_place,$(LP_PNR_DIR)/6_scan_stitch.odb,flow/place.tcl))
 $(eval $(call lp_stage,8_cts,$(LP_PNR_DIR)/7_place.odb,lp/flow/cts.tcl,lp/flow/sram_clock_gates.tcl lp/flow/scan_restitch.tcl flow/scan_enable.tcl))

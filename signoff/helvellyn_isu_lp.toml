@@ -88,6 +88,11 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "AXI4-Lite keeps its 32-bit data and byte-address width; the registers are word aligned and LANE_EN uses the low byte only"
 
 [[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the responses are OKAY (2'b00) or SLVERR (2'b10), so bit 0 is always 0, and no register of the map drives these read-data bits; synthesis of the revision drops their constant registers"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock's registers to the other's, transparent while the clock is low"
