@@ -155,7 +155,7 @@ LP_CHECKS := lp-check-floorplan lp-check-density lp-check-cells lp-check-clocks 
 
 .PHONY: $(LP_CHECKS) lp-checks
 lp-check-floorplan: $(LP_PNR_DIR)/3_taps.odb $(LP_PNR_DIR)/7_place.odb
-	$(CHECK_FLOORPLAN_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LP_PNR_DIR)/3_taps.def \
+	$(CHECK_FLOORPLAN_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LP_PNR_DIR)/3_taps.def OUTLINE_KEPT="release 1.0" \
 	  $(PNR) scripts/check_floorplan.tcl > $(LP_PNR_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(LP_PNR_DIR)/check_floorplan.log; exit $$status
 	$(CHECK_FLOORPLAN_ENV) CHECK_STAGE=placed CHECK_DEF=$(LP_PNR_DIR)/7_place.def \

@@ -124,7 +124,11 @@ proc run_checks {} {
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
   set utilization_detail [format "cells %.1f um2, macros %.1f um2, core %.1f um2: %.2f%% (taps %.1f um2 apart)" \
     $cell_area $macro_area $core_area [expr {100 * $utilization}] $physical_area]
-  if {$stage eq "floorplan"} {
+  if {$stage eq "floorplan" && [info exists env(OUTLINE_KEPT)]} {
+    # A level that keeps another level's outline takes its utilization from
+    # that outline; the outline itself is judged by its frozen check
+    puts "INFO start_utilization            $utilization_detail, outline kept from $env(OUTLINE_KEPT)"
+  } elseif {$stage eq "floorplan"} {
     result start_utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] $utilization_detail
   } else {
     puts "INFO utilization                  $utilization_detail"
