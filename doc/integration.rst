@@ -323,27 +323,27 @@ table gives what differs for the core.
      - Revision
    * - Power on the bench's workload, TT
      - 115.02 mW
-     - 65.95 mW
+     - 65.04 mW
    * - Static IR drop, VDD and VSS
      - 2.69% and 2.48%
      - 1.53% and 1.45%
    * - Core clock insertion at SS, mean
      - 283.9 ps (frozen block)
-     - 285.5 ps
+     - 274.1 ps
    * - Worst setup slack at SS
      - +48.8 ps
-     - +8.7 ps (``wake_tag`` into the cluster's wake-up register)
+     - +30.8 ps
    * - Worst hold slack at FF
      - +2.5 ps
-     - +2.4 ps
+     - +2.7 ps
 
-The figures of the revision come from its sign-off run 32 and its own
-checks on the layout of run 30 (``runs/15_low_power.rst``). The worst setup
-path of the revision is a ``wake_*`` input, whose budget of 680 ps the
-specification keeps with its register at the pin; a core that delivers
-``wake_*`` later than the budget loses the revision's margin first.
+The figures of the revision come from its sign-off run 40 and its own
+checks on the layout of run 37 (``runs/17_lp_density.rst``). In release 1.1's
+layout the worst setup path was a ``wake_*`` input, whose budget of 680 ps
+the specification keeps with its register at the pin; the worst path of run
+40 was not read for this note.
 
-The pictures below are drawn from the revision's routed DEF of run 30 by the
+The pictures below are drawn from the revision's routed DEF of run 37 by the
 scripts of section 10 (``make PNR_DIR=build/lp_pnr build/lp_pnr/final_units.png``
 and the density and congestion maps alike).
 

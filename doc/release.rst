@@ -235,3 +235,42 @@ record 16 gives the runs and the own checks after them. The commits after
 6aeb5ac add the own check of the views (``make lp-check-views``), move the
 revision's tool commands into ``tools/`` and change records and documents;
 no build input changes.
+
+After release 1.1
+=================
+
+The revision's layout has been built anew, and its views in ``views/lp/``
+changed with it; the outline, pins and pin order are unchanged (``make
+lp-check-views``). Synthesis runs at high effort and drops registers that
+are constant from reset or equal to others, the port buffers are BUFx2, and
+global placement holds the regions that it overfilled (record 17). Every
+region of the placed design is now at 60% or less (59.4% at most), and the
+core clock skew at SS is 51.7 ps. The table compares the layout with that of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 30)
+     - Run 37
+   * - Power on the bench's workload
+     - 65.95 mW
+     - 65.04 mW
+   * - Standard-cell area
+     - 13,680 um\ :sup:`2`
+     - 13,129 um\ :sup:`2`
+   * - Hold cells
+     - 3,742
+     - 3,121
+   * - Worst setup at SS, hold at FF
+     - +8.7 ps, +2.4 ps
+     - +30.8 ps, +2.7 ps
+   * - Hold into the SRAM write pins at FF
+     - +3.1 ps
+     - +3.6 ps
+
+The whole sign-off run of the new layout with ``--record`` (run 40) ended in
+SIGNOFF PASS (31 passed; the record check wrote its 17 figures to runs/signoff.csv). This layout is not yet a release: ``make signoff`` has not been
+run from a clean clone of a commit that builds it.

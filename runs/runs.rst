@@ -56,6 +56,10 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 34    3b599fc / 6aeb5ac      release (9)    --        --        --       --        --     --
 35    823b288 / 6aeb5ac      release (9)    --        --        --       --        --     --
 36    c83faa8 / 6aeb5ac      release (9)    --        --        --       --        --     --
+37    c83faa8 / 2ff5afa      routed (7)     +32.4     0         +5.1     0         0      16,963 um2
+38    c83faa8 / 2ff5afa      sign-off (8)   --        --        --       --        --     --
+39    c83faa8 / 2ff5afa      sign-off (8)   --        --        --       --        --     --
+40    c83faa8 / c14ec3a      sign-off (8)   --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -86,6 +90,16 @@ runs 34 to 36 are the three sign-off runs of release 1.1's ``make signoff``
 in a clean clone of the release commit 6aeb5ac (``16_release_11.rst``): 34
 the frozen block and 35 the late change, both SIGNOFF PASS; 36 the
 revision, SIGNOFF PASS.
+
+Note 10: run 37 is the revision's layout after synthesis at high effort with
+constant and equal registers dropped, BUFx2 port buffers and density caps
+in global placement (``17_lp_density.rst``), built by the flow of commit
+2ff5afa; every region of its placed design is at 60% or less.
+Run 38 was its first sign-off run, stopped once the structure check had
+failed on 11 constant AXI4-Lite outputs that the configuration did not yet
+list; run 39 passed the 26 checks that had ended and was stopped to be
+repeated with ``--record``; run 40, with ``--record``, ended in SIGNOFF
+PASS.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their

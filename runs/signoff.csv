@@ -36,16 +36,16 @@ helvellyn_isu_lp,bench_cycles,4973
 helvellyn_isu_lp,bench_dispatch_blocked_per_kcycle,272
 helvellyn_isu_lp,bench_dispatch_per_kcycle,4000
 helvellyn_isu_lp,bench_issue_peak,8
-helvellyn_isu_lp,cell_area_um2,13679.9
+helvellyn_isu_lp,cell_area_um2,13128.6
 helvellyn_isu_lp,core_area_um2,30051.1
 helvellyn_isu_lp,die_area_um2,30851.3
 helvellyn_isu_lp,excepted_endpoints,8
 helvellyn_isu_lp,exceptions,6
-helvellyn_isu_lp,hold_slack_ns,0.002371
+helvellyn_isu_lp,hold_slack_ns,0.002737
 helvellyn_isu_lp,max_delays_ns,1.25
 helvellyn_isu_lp,period_ns,1.25
-helvellyn_isu_lp,power_mw,65.9464
-helvellyn_isu_lp,setup_slack_ns,0.008695
-helvellyn_isu_lp,synth_cells,78386
-helvellyn_isu_lp,timed_endpoints,64368
-helvellyn_isu_lp,wire_length_um,1.07692e+06
+helvellyn_isu_lp,power_mw,65.0428
+helvellyn_isu_lp,setup_slack_ns,0.030839
+helvellyn_isu_lp,synth_cells,74005
+helvellyn_isu_lp,timed_endpoints,63198
+helvellyn_isu_lp,wire_length_um,1.08993e+06
