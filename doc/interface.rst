@@ -300,7 +300,9 @@ received on ``disp_uop``.
    * - 35:28
      - ROB index
      - Sequence number modulo 256. A is older than B when (A - B) mod 256
-       is 128 or more.
+       is 128 or more. Micro-ops received since the last flush or core reset
+       and not yet on ``iss_*`` are less than 128 apart. After a flush or
+       core reset the index may start at any value.
    * - 63:36
      - control, low part
      - Passed through.
@@ -311,8 +313,13 @@ received on ``disp_uop``.
      - immediate
      - Passed through.
 
-Tags 160 to 255 never occur. Bits 63:0 form the tag half and bits 127:64 the
-payload half, which are kept in separate SRAMs inside the unit.
+Tags 160 to 255 never occur. Rename gives a tag to a new producer only after
+the tag's result has returned and every micro-op that reads its old value has
+been on ``iss_*``. A tag whose producer was flushed or cleared by a core reset
+may be given again at once (P7).
+
+Bits 63:0 form the tag half and bits 127:64 the payload half, which are kept
+in separate SRAMs inside the unit.
 
 
 4. Pipeline
@@ -424,17 +431,21 @@ testbench accepts any lane that these rules allow.
      - Micro-ops are placed in program order. Within a strand they are issued
        in placement order.
    * - P2
-     - A micro-op is placed behind its producer (of source 1, else of source
-       2) when that producer was the last micro-op placed into its strand
-       (no consumer placed behind it yet), the strand is not full, and its
-       lane is enabled and not yet written in this cycle. This holds also
-       when the producer has already issued and its strand is empty.
+     - A micro-op's producer is the youngest older micro-op received since
+       the last flush or core reset that writes the tag of its source 1, or,
+       when source 1 is not read or has no such micro-op, that of source 2,
+       whether it has issued or returned its result or not. A micro-op is
+       placed behind its producer when that producer was the last micro-op
+       placed into its strand (no consumer placed behind it yet), the strand
+       is not full, and its lane is enabled and not yet written in this
+       cycle. This holds also when the producer has already issued and its
+       strand is empty.
    * - P3
      - Otherwise the micro-op goes into the lowest-numbered empty strand of
        an open lane: enabled, not yet written in this cycle, and not the lane
        of the producer of another micro-op of the same group (the oldest
        micro-op of the group may still take such a lane). When it has a
-       producer in flight, a lane of the producer's cluster is preferred.
+       producer, a lane of the producer's cluster is preferred.
        Lanes are taken round robin within that preference.
    * - P4
      - At most one micro-op is written into a lane per cycle. The group is
@@ -446,9 +457,10 @@ testbench accepts any lane that these rules allow.
      - A micro-op is never placed in a lane that is disabled in the core's copy
        of ``LANE_EN`` (section 14).
    * - P7
-     - A micro-op whose destination tag is squashed (section 11) is not placed
-       until that tag's late result has arrived. Micro-ops behind it in
-       program order wait with it.
+     - A micro-op whose destination tag is squashed (section 11) is placed in
+       cycle r+1 at the earliest, where r is the cycle in which that tag's
+       late result is on ``res_*``, so it is on ``iss_*`` in r+5 at the
+       earliest. Micro-ops behind it in program order wait with it.
    * - P8
      - When no micro-op can be placed, the buffer keeps its micro-ops and
        ``cred_return`` stays 0. Dispatch goes on as soon as a strand is free.
@@ -894,15 +906,15 @@ The write and read channels follow these rules.
        in either order or at the same edge. After its handshake each ready
        output is 0 until the write response completes.
    * - A3
-     - The write is performed at the ``axi_clk`` edge after the later of the two
+     - The write is performed at the ``axi_clk`` edge of the later of the two
        handshakes. At that edge ``LANE_EN`` takes its new value and
        ``s_axi_bvalid`` rises with ``s_axi_bresp``.
    * - A4
      - ``s_axi_bvalid`` stays 1 until ``s_axi_bready`` is 1. At the edge of the
        response handshake ``s_axi_awready`` and ``s_axi_wready`` rise again.
    * - A5
-     - The read is performed at the ``axi_clk`` edge after the address
-       handshake. At that edge ``s_axi_rvalid`` rises, and ``s_axi_rdata`` and
+     - The read is performed at the ``axi_clk`` edge of the address handshake.
+       At that edge ``s_axi_rvalid`` rises, and ``s_axi_rdata`` and
        ``s_axi_rresp`` take the register as it was before that edge.
    * - A6
      - ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp`` hold until
@@ -928,9 +940,9 @@ The write and read channels follow these rules.
      - ``STATUS.CORE_RESET`` is the core reset as it stands before the edge that
        loads the read data. ``STATUS.DRAINED`` is as given in rule LE4.
 
-With ``s_axi_rready`` held at 1, a read has its address handshake at edge a,
-its data loaded at a+1 and its read handshake at a+2, so the next read address
-is taken at a+3 at the earliest. Writes follow the same pattern from the later
+With ``s_axi_rready`` held at 1, a read has its address handshake and its
+data loaded at edge a and its read handshake at a+1, so the next read address
+is taken at a+2 at the earliest. Writes follow the same pattern from the later
 of their two handshakes.
 
 
@@ -1050,9 +1062,10 @@ resource in one cycle, or states that the order is free.
      - Cannot meet. The new producer waits in steering until the result has
        arrived (P7).
    * - Scoreboard set (tag seen) and clear (new producer at W) of one tag
-     - Cannot meet in legal traffic, because rename reuses a tag only after
-       its result has returned, and the tag is seen before its result. If
-       they did meet, the clear would win.
+     - Cannot meet in legal traffic, because rename gives a tag to a new
+       producer only after the tag's result has returned and every micro-op
+       that reads its old value has been on ``iss_*`` (section 3), and the tag
+       is seen before its result. If they did meet, the clear would win.
    * - Micro-op at W reading a tag cleared or set at the same edge
      - It sees both writes of that edge. A consumer at W in the same cycle as
        its producer sees the source as not ready.

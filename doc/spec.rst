@@ -46,7 +46,7 @@ cycle.
 Otherwise the micro-op takes the lowest-numbered empty strand of an open lane.
 Lanes are taken round robin from a rotation point that advances by the number
 of such placements, in the producer's cluster first when the micro-op has a
-producer in flight (through an in-group producer, that producer's preferred
+producer (through an in-group producer, that producer's preferred
 cluster), and in the rotation point's cluster when it has none. A lane is open
 when it is enabled, has an empty strand and is not the lane of a group
 member's producer. The group is placed in program order up to the first
