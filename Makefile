@@ -108,8 +108,9 @@ ci-layout:
 # Whole sign-off: layout to GDS, views, the sign-off command and own checks
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan check-scan-enable scan-shift reset-x
-ECO_CHECKS := test-eco-frozen check-eco-frozen eco-check-scan eco-scan-shift
+OWN_CHECKS := check-floorplan check-density check-cells check-clocks check-scan check-scan-enable \
+              check-scan-enable-timing test-scan-enable-timing scan-shift reset-x
+ECO_CHECKS := test-eco-frozen check-eco-frozen eco-check-scan eco-check-scan-enable-timing eco-scan-shift
 
 # The frozen block (base), its late change (eco) and the low-power revision
 # (lp), one sign-off run after the other (two at once do not fit in 47 GB);

@@ -38,13 +38,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # ------------------------------------------------------------------------------
-# Mode
-# ------------------------------------------------------------------------------
-
-# Scan shift: every scan flop takes its scan input, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
-# ------------------------------------------------------------------------------
 # Drivers and loads of the tester and neighbouring units
 # ------------------------------------------------------------------------------
 
@@ -64,6 +57,13 @@ set_input_delay  {*}$core -max 5000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
+
+# The tester raises scan_en before a shift and lowers it after the last shift
+# edge, ahead of the at-speed capture in functional mode. It is timed like
+# the other inputs, through its buffer tree to the scan enable of every scan
+# flop and the test enable of every clock gate.
+set_input_delay  {*}$core -max 5000 [get_ports scan_en]
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite ports, from the mean arrival of axi_clk

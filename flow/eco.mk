@@ -89,11 +89,16 @@ eco-unit-picture: $(ECO_PNR_DIR)/final_units.png
 # Scan chains of the changed block, against the list that eco.tcl wrote
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-check-scan eco-scan-shift
+.PHONY: eco-check-scan eco-check-scan-enable-timing eco-scan-shift
 eco-check-scan: $(ECO_PNR_DIR)/final.odb $(ECO_PLACED_DB)
 	CHECK_DB=$(ECO_PNR_DIR)/final.odb CHAIN_LIST=$(ECO_PNR_DIR)/12_eco.chains \
 	  $(PNR) scripts/check_scan_chains.tcl > $(ECO_PNR_DIR)/check_scan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(ECO_PNR_DIR)/check_scan.log; exit $$status
+
+eco-check-scan-enable-timing: $(ECO_PNR_DIR)/final.odb
+	$(SCAN_ENABLE_TIMING_ENV) SDC_FILE=$(SDC_SHIFT) STAGE_INPUT=$(ECO_PNR_DIR)/final.odb \
+	  $(PNR) scripts/report_scan_enable_timing.tcl > $(ECO_PNR_DIR)/check_scan_enable_timing.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(ECO_PNR_DIR)/check_scan_enable_timing.log; exit $$status
 
 eco-scan-shift: $(ECO_PNR_DIR)/final.v $(ECO_PLACED_DB)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_CHAINS=$(ECO_PNR_DIR)/12_eco.chains \

@@ -244,6 +244,33 @@ check-scan-enable: $(PNR_DIR)/final.odb
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_scan_enable.log; exit $$status
 
 # ----------------------------------------------------------------------------
+# Scan-enable timing: shift-mode setup and hold from scan_en to every load of
+# its tree at both corners, and the window at the pin. The test runs the
+# check with scan_en held by case analysis, which must leave it untimed and
+# fail.
+# ----------------------------------------------------------------------------
+
+SCAN_ENABLE_TIMING_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETUP=flow/setup.tcl
+SCAN_ENABLE_CASE_DIR   := $(BUILD)/scan_enable_case
+
+.PHONY: check-scan-enable-timing test-scan-enable-timing
+check-scan-enable-timing: $(PNR_DIR)/final.odb
+	$(SCAN_ENABLE_TIMING_ENV) SDC_FILE=$(SDC_SHIFT) STAGE_INPUT=$(PNR_DIR)/final.odb \
+	  $(PNR) scripts/report_scan_enable_timing.tcl > $(PNR_DIR)/check_scan_enable_timing.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(PNR_DIR)/check_scan_enable_timing.log; exit $$status
+
+test-scan-enable-timing: $(PNR_DIR)/final.odb
+	mkdir -p $(SCAN_ENABLE_CASE_DIR)
+	sed -e '/\[get_ports scan_en\]$$/d' $(SDC_SHIFT) > $(SCAN_ENABLE_CASE_DIR)/shift_case_analysis.sdc
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(SCAN_ENABLE_CASE_DIR)/shift_case_analysis.sdc
+	$(SCAN_ENABLE_TIMING_ENV) SDC_FILE=$(SCAN_ENABLE_CASE_DIR)/shift_case_analysis.sdc STAGE_INPUT=$(PNR_DIR)/final.odb \
+	  $(PNR) scripts/report_scan_enable_timing.tcl > $(SCAN_ENABLE_CASE_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(SCAN_ENABLE_CASE_DIR)/check.log | head -5; \
+	  if [ $$status -eq 0 ] || ! grep -q 'no timed path from scan_en' $(SCAN_ENABLE_CASE_DIR)/check.log; then \
+	    echo "FAIL the check did not find scan_en untimed under case analysis"; exit 1; fi; \
+	  echo "PASS the check fails with scan_en held by case analysis in shift mode"
+
+# ----------------------------------------------------------------------------
 # Scan chains of the final layout against the list that stitching wrote
 # ----------------------------------------------------------------------------
 

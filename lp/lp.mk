@@ -146,12 +146,13 @@ test-sram-gate-check: $(LP_PNR_DIR)/7_place.odb
 
 # ------------------------------------------------------------------------------
 # Own checks of the revision: floorplan, region density, cells, clocks, scan
-# chains, scan-enable tree, scan shift and the four-state reset check
+# chains, scan-enable tree and its shift-mode timing, scan shift and the
+# four-state reset check
 # ------------------------------------------------------------------------------
 
 LP_CHECKS := lp-check-floorplan lp-check-density lp-check-cells lp-check-clocks lp-check-scan \
-             lp-check-scan-enable lp-check-sram-gates lp-scan-shift lp-reset-x test-sram-gate-check \
-             lp-sram-gate-test test-sram-gate-bench lp-check-views test-compare-views
+             lp-check-scan-enable lp-check-scan-enable-timing lp-check-sram-gates lp-scan-shift lp-reset-x \
+             test-sram-gate-check lp-sram-gate-test test-sram-gate-bench lp-check-views test-compare-views
 
 .PHONY: $(LP_CHECKS) lp-checks
 lp-check-floorplan: $(LP_PNR_DIR)/3_taps.odb $(LP_PNR_DIR)/7_place.odb
@@ -189,6 +190,11 @@ lp-check-scan-enable: $(LP_PNR_DIR)/final.odb
 	$(SCAN_ENABLE_ENV) STAGE_INPUT=$(LP_PNR_DIR)/final.odb $(PNR) scripts/report_scan_enable.tcl \
 	  > $(LP_PNR_DIR)/check_scan_enable.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(LP_PNR_DIR)/check_scan_enable.log; exit $$status
+
+lp-check-scan-enable-timing: $(LP_PNR_DIR)/final.odb
+	$(SCAN_ENABLE_TIMING_ENV) SDC_FILE=$(SDC_SHIFT) STAGE_INPUT=$(LP_PNR_DIR)/final.odb \
+	  $(PNR) scripts/report_scan_enable_timing.tcl > $(LP_PNR_DIR)/check_scan_enable_timing.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) |check:' $(LP_PNR_DIR)/check_scan_enable_timing.log; exit $$status
 
 lp-scan-shift: $(LP_PNR_DIR)/final.odb $(LP_PNR_DIR)/8_cts.odb
 	$(MAKE) scan-shift SCAN_NETLIST=$(LP_PNR_DIR)/final.v SCAN_CHAINS=$(LP_PNR_DIR)/8_cts.chains \
