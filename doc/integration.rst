@@ -24,7 +24,8 @@ clocks in both directions, so a larger difference breaks the ``LANE_EN`` and
 ``STATUS`` crossings without the block's timing showing it.
 
 In scan shift both clock ports carry the tester clock at 10 ns from one source,
-and ``scan_en`` is 1.
+and ``scan_en`` is 1. Section 12 gives the window in which ``scan_en`` must be
+stable around the tester clock.
 
 The table gives the mean clock insertion delay from each clock port to the
 registers of the port paths, per corner, as sign-off measured it on the
@@ -371,3 +372,52 @@ during global placement, are the lighter columns beside the inner SRAMs.
 the block with a peak bin of 0.62 over all layers; the red marks are the
 1,163 global-routing cells that its global route left over the adjusted
 capacity, in the places of release 1.0's.
+
+
+12. Scan enable
+===============
+
+The tester raises ``scan_en`` before a shift and lowers it after the last
+shift edge, ahead of the at-speed capture in ``func``. Inside the block
+``scan_en`` drives the scan enable of every scan flip-flop and the test
+enable of every clock gate through its own buffer tree, and the ``shift``
+constraints time it with the 0 to 5 ns budget of every port in that mode.
+The timing models in ``views/`` and ``views/lp/`` are written from the
+``func`` constraints, which hold ``scan_en`` at 0, so they have no arc from
+it. The core's test timing takes the window below instead: ``scan_en`` must
+be stable from the setup time before until the hold time after each rising
+edge of ``clk`` at the block's pin. A negative hold time lets ``scan_en``
+change that long before the edge.
+
+The figures include the block's uncertainty (40 ps for setup and 8 ps for
+hold, 20 ps more into the ``axi_clk`` registers) and its 5% derates. They come
+from the project's scan-enable timing check (``make
+eco-check-scan-enable-timing`` and ``make lp-check-scan-enable-timing``) on
+the routed layouts of run 41, which give the flow figures of runs 11 and
+37. The check times the slow and the fast corner only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Release 1.0 (late change)
+     - 235.0 ps
+     - 27.9 ps
+     - 179.2 ps
+     - 9.8 ps
+   * - Revision
+     - 274.6 ps
+     - -1.5 ps
+     - 202.4 ps
+     - -7.9 ps
+
+Against the ``shift`` budget, counted from the mean clock arrival, the worst
+slack of the paths from ``scan_en`` is +4,457.0 ps for setup and +144.6 ps for
+hold in release 1.0's late change, and +4,430.3 ps and +157.5 ps in the
+revision.
+

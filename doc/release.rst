@@ -272,5 +272,18 @@ release 1.1.
      - +3.6 ps
 
 The whole sign-off run of the new layout with ``--record`` (run 40) ended in
-SIGNOFF PASS (31 passed; the record check wrote its 17 figures to runs/signoff.csv). This layout is not yet a release: ``make signoff`` has not been
-run from a clean clone of a commit that builds it.
+SIGNOFF PASS (31 passed; the record check wrote its 17 figures to
+runs/signoff.csv).
+
+The ``shift`` constraints now time ``scan_en`` with the 5 ns budget of every
+port in that mode, in place of holding it at 1 (record 18). Its paths reach
+the scan enable of every scan flip-flop and the test enable of every clock
+gate, 14,976 pins in the late change and 14,693 in the revision, and meet
+setup and hold at every corner on the layouts as they stand (hold at FF
++129.6 and +155.4 ps). No layout changes. The integration notes give the
+window at the pin that the core's test timing must keep (section 12), since
+the timing models are written from the ``func`` constraints and have no arc
+from ``scan_en``.
+
+``make signoff`` has not yet been run from a clean clone of a commit with the
+revision's new layout and these constraints.

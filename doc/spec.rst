@@ -431,9 +431,9 @@ The block has two modes, listed below.
      - ``clk`` 1.25 ns, ``axi_clk`` 2.5 ns. Capture of scan tests runs at speed
        in this mode.
    * - ``shift``
-     - 1
+     - 1 while shifting
      - Both clock ports carry the tester clock at 10 ns from one source. Port
-       budgets of 5 ns in and out.
+       budgets of 5 ns in and out, ``scan_en`` included.
 
 Every flip-flop is a scan flip-flop. They are stitched into 16 chains, each
 within 10% of the others' length, by location after global placement. A chain
@@ -441,6 +441,12 @@ that passes from one clock to the other has a lockup latch at the crossing. No
 chain ends on the first stage of a synchronizer. ``scan_en`` has its own buffer
 tree. ``scan_out`` is tied to 0 in the RTL and driven by the chains once they
 are stitched.
+
+``scan_en`` rises before a shift and falls after the last shift edge, ahead of
+the capture in ``func``, both at the tester clock. The ``shift`` constraints
+time it like the other inputs, through its tree to the scan enable of every
+scan flip-flop and the test enable of every clock gate, at both corners. The
+``func`` constraints hold it at 0.
 
 
 9. Floorplan

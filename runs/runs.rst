@@ -60,6 +60,13 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 38    c83faa8 / 2ff5afa      sign-off (8)   --        --        --       --        --     --
 39    c83faa8 / 2ff5afa      sign-off (8)   --        --        --       --        --     --
 40    c83faa8 / c14ec3a      sign-off (8)   --        --        --       --        --     --
+41    3b599fc / d3312b0      routed (11)    +44.8     0         +7.3     0         0      18,123 um2
+                             ECO            +39.4     0         +5.1     0         0      18,197 um2
+                             revision       +32.4     0         +5.1     0         0      16,963 um2
+42    3b599fc / d3312b0      timing (11)    --        --        --       --        --     --
+43    3b599fc / e27c946      timing (11)    --        --        --       --        --     --
+44    823b288 / e27c946      timing (11)    --        --        --       --        --     --
+45    c83faa8 / e27c946      timing (11)    --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -100,6 +107,15 @@ failed on 11 constant AXI4-Lite outputs that the configuration did not yet
 list; run 39 passed the 26 checks that had ended and was stopped to be
 repeated with ``--record``; run 40, with ``--record``, ended in SIGNOFF
 PASS.
+
+Note 11: run 41 is the three layouts (frozen block, late change, revision)
+built by ``make`` in a clean clone of commit d3312b0 with an empty build
+folder; their flow figures equal those of runs 08, 11 and 37. Runs 42 to 45
+are sign-off's timing group on those layouts (``18_scan_enable.rst``): 42 on
+the frozen block with the constraints of d3312b0, which hold ``scan_en`` at
+1 in ``shift``; 43 to 45 on the three levels with the constraints of commit
+e27c946, which time it, each with ``--record``. All four passed their 8
+checks.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their
