@@ -57,7 +57,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own clock domain"
 
 # ------------------------------------------------------------------------------
