@@ -236,8 +236,8 @@ record 16 gives the runs and the own checks after them. The commits after
 revision's tool commands into ``tools/`` and change records and documents;
 no build input changes.
 
-After release 1.1
-=================
+Release 1.1.1
+=============
 
 The revision's layout has been built anew, and its views in ``views/lp/``
 changed with it; the outline, pins and pin order are unchanged (``make
@@ -285,5 +285,10 @@ window at the pin that the core's test timing must keep (section 12), since
 the timing models are written from the ``func`` constraints and have no arc
 from ``scan_en``.
 
-``make signoff`` has not yet been run from a clean clone of a commit with the
-revision's new layout and these constraints.
+Release 1.1.1 carries the new layout and these constraints. Its release
+commit is 69210e8. ``make signoff`` in a clean clone of it, with an empty
+build folder, ended in SIGNOFF PASS under the release bars for the frozen
+block (run 46, 29 passed), the late change (run 47, 32 passed) and the
+revision (run 48, 32 passed), each with its record check passed; the own
+checks then passed but release 1.0's region density, which stays listed
+(record 18). The commits after 69210e8 change records and documents only.

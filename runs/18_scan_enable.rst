@@ -131,6 +131,38 @@ group took 35 to 36 minutes a level, most of it in the exceptions and
 constrained checks.
 
 
+The first ``make signoff`` on commit a5dfb0a, in a clean clone, was stopped
+after the frozen block's crossings check had failed::
+
+    FAIL  crossings    4 of 5 items passed, 218 s
+        fail unlisted/shift: 2 crossings with no [[crossing]] entry:
+        axi_rst_n (asynchronous) to u_axi_reset_sync.u_sync.first_stage (clk),
+        rst_n (asynchronous) to u_core_reset_sync.u_sync.first_stage (clk).
+
+While the constraints held ``scan_en`` at 1 in ``shift``, the check found
+no crossing from the resets in that mode. With ``scan_en`` free it takes
+``scan_en`` as 0 (its note says so), and the resets reach the first stage
+of their synchronizers in ``shift`` as in ``func``. The reset crossing of
+both configurations now names both modes (commit 69210e8). The crossings check alone then passed on the frozen block
+and on the revision.
+
+Runs 46, 47 and 48 are the three sign-off runs of one ``make signoff`` in a
+clean clone of commit 69210e8 (``build/`` a link to an empty cache folder,
+the project's lock beside it), under the release bars::
+
+    SIGNOFF PASS helvellyn_isu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS helvellyn_isu-eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS helvellyn_isu_lp: 32 passed; not applicable: antenna, levels
+
+Their figures equal the recorded ones (record check 18 of 18, 19 of 19 and
+19 of 19), with 78,768, 79,288 and 77,891 timed endpoints and 5 exceptions.
+The own checks after them all passed but ``check-density`` of release 1.0,
+which is listed in ``signoff/pending``, so the command ended in ``Error 2``.
+Among them the scan-enable timing check passed on all three layouts with the
+figures of section 3, and ``test-scan-enable-timing`` printed ``PASS the
+check fails with scan_en held by case analysis in shift mode``. The layouts
+took about 20 minutes and the three sign-off runs 44, 58 and 58 minutes.
+
 5. Not done, and weaknesses
 ===========================
 

@@ -67,6 +67,9 @@ Run   Commit (RTL / flow)    Stage          WNS ps    TNS ps    Hold ps  Overflo
 43    3b599fc / e27c946      timing (11)    --        --        --       --        --     --
 44    823b288 / e27c946      timing (11)    --        --        --       --        --     --
 45    c83faa8 / e27c946      timing (11)    --        --        --       --        --     --
+46    3b599fc / 69210e8      release (11)   --        --        --       --        --     --
+47    823b288 / 69210e8      release (11)   --        --        --       --        --     --
+48    c83faa8 / 69210e8      release (11)   --        --        --       --        --     --
 ====  =====================  =============  ========  ========  =======  ========  =====  ===========
 
 Note 1: the synthesis estimate with ideal clocks and no repair, STRANDS 4
@@ -115,7 +118,8 @@ are sign-off's timing group on those layouts (``18_scan_enable.rst``): 42 on
 the frozen block with the constraints of d3312b0, which hold ``scan_en`` at
 1 in ``shift``; 43 to 45 on the three levels with the constraints of commit
 e27c946, which time it, each with ``--record``. All four passed their 8
-checks.
+checks. Runs 46 to 48 are the three sign-off runs of ``make signoff`` in a
+clean clone of commit 69210e8 under the release bars, all SIGNOFF PASS.
 
 Run 03 (the starvation test) and run 04 (scan shift) are simulations and have
 no layout figures. The sign-off verdicts of runs 05 to 15 are in their
